@@ -108,8 +108,8 @@ testbenches and the flow. They are listed with the same columns.
    * - F3
      - A store timeout that released the banks at once would let the next symbol's writes overtake reads of requests already accepted.
      - high
-     - The store passes through a releasing state: requests stop at once, and the banks return once every accepted read has issued (interface 4.3).
-     - bench ``protocol`` (timeout); interpolator unit testbench (a request accepted in the last READY cycle, answered in full)
+     - The store passes through a releasing state: requests stop at once, and the banks return once no read is on its way to them. Accepted beats that are not yet issued are zeros since R14 (interface 4.3).
+     - bench ``protocol`` (timeout) and ``review``
    * - F4
      - Metal5 straps over the standard cells run parallel to the Metal1 rails and block the stacked vias from TopMetal1, so the grid could not be built.
      - low
@@ -130,3 +130,50 @@ testbenches and the flow. They are listed with the same columns.
      - medium
      - Vias cut to three per crossing, placement density 0.65 and a placement blockage under banks 3 and 4; the global-route stage fails on any overflow left.
      - run R04 (no overflow, 0 router violations)
+
+3. Second plan review
+=====================
+
+A second reading of the plan against the requirements gave the cases below.
+Each was worked through the design as it stood and turned into a directed
+bench test. The outcome column says whether the design was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - R12
+     - A request offered right behind the flagged one meets both stated conditions for ``req_ready``, is accepted, and reads the old symbol's pairs or meets the next symbol's writes.
+     - high
+     - Held for the plan, already handled in the design: after a flagged request is accepted, ``req_ready`` stays low until the next symbol is READY (interface 4.3).
+     - bench ``review``
+   * - R13
+     - If the last pair were formed as carrier K\ :sub:`max` - 3 less carrier K\ :sub:`max`, its second-transmitter response would come out inverted, and a model written from the same sentence would agree.
+     - high
+     - Already handled: the difference always takes the pilot on the multiple of 6 less the other one. The specification now says so in words (specification 6.3).
+     - bench ``review`` (flat channel at the top carriers of every size, checked against the channel, not the model)
+   * - R14
+     - With ``est_tready`` held low, a timeout could not hand the banks back until every accepted read had issued (F3), so a stalled equalizer stalled the FFT engine and, through it, the sample input.
+     - high
+     - Fixed: after a timeout no bank is read, unissued beats are answered with zeros, and the banks return within 4 cycles (interface 4.3).
+     - bench ``review``
+   * - R15
+     - Late requests for a symbol released by its timeout were answered from the next symbol, and their flag released it, so every later symbol was off by one.
+     - high
+     - Fixed: P2 symbols carry a tag in ``car_tuser`` [7:4], and requests name it in ``req_data`` [27:24]. A request with another tag than the stored symbol's is answered with zeros, its flag is ignored, and ``req_stale`` is set (interface 2 and 4.4).
+     - bench ``review``
+   * - R16
+     - A ring reset between the core's synchronizer and its load was said to clear the word that the core then takes.
+     - medium
+     - Held for the plan, not for the design: the word in transit has no reset, so the core takes the whole word or nothing. The outcome is now specified (interface 4.6).
+     - bench ``review`` (ring reset swept across the load window)
+   * - R17
+     - A core reset early in part A would store the rest of the symbol from address 0 and decode it with a false integer offset.
+     - high
+     - Already handled: the rest arrives as a short part A, which is not decoded and sets ``car_error``. The rule is now stated for every symbol kind (interface 4.6).
+     - bench ``review``

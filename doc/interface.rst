@@ -28,7 +28,7 @@ car_tvalid       in    1       north      carrier beat valid
 car_tready       out   1       north      carrier beat ready
 car_tdata        in    112     north      four bins, bin j of the beat at [28j+27:28j], each {I[13:0], Q[13:0]}
 car_tlast        in    1       north      last beat of a symbol
-car_tuser        in    4       north      symbol kind and size (section 2.1)
+car_tuser        in    8       north      symbol kind, size and tag (section 2.1)
 req_valid        in    1       east       request valid
 req_ready        out   1       east       request ready
 req_data         in    32      east       request (section 2.2)
@@ -72,7 +72,12 @@ Bits      Meaning
 ========= ================================================================
 [2:0]     0: P1 part A (1K). 1 to 6: P2 symbol of 1K, 2K, 4K, 8K, 16K, 32K. 7: reserved
 [3]       extended carrier mode (P2 of 8K, 16K and 32K only)
+[7:4]     tag of a P2 symbol, ignored for part A
 ========= ================================================================
+
+The tag names a P2 symbol for the requests that read it (section 2.2). Two
+P2 symbols in a row must carry different tags, so the FFT engine normally
+sends the P2 symbol's count modulo 16.
 
 A symbol with code 7, or with the extended bit set for 1K to 4K or part A, is
 malformed (section 4.2).
@@ -86,7 +91,8 @@ Bits      Meaning
 [14:0]    first carrier k\ :sub:`0`
 [22:15]   number of beats less one (1 to 256 beats)
 [23]      release: the store is released after this request's last read
-[31:24]   reserved, ignored
+[27:24]   tag of the P2 symbol to be read, as it came in ``car_tuser``
+[31:28]   reserved, ignored
 ========= ================================================================
 
 The request is answered with estimates of carriers k\ :sub:`0` to
@@ -148,7 +154,8 @@ Bits      Field              Reset     Meaning
 [37]      p1_detected        0         a P1 detection was made
 [38]      p1_decoded         0         a P1 decode succeeded
 [39]      core_reset         0         the core was reset and asked for the configuration
-[47:40]   reserved           0
+[40]      req_stale          0         a request named another P2 symbol than the one in the store
+[47:41]   reserved           0
 ========= ================== ========= =============================================================
 
 The configuration reaches the core a few ``core_clk`` cycles after the ring's
@@ -196,13 +203,19 @@ The pair store belongs to the P2 front end in EMPTY and FILLING and to the
 interpolator in READY. The state changes to READY only once the last pair
 write has completed, so the first request can read every pair. A release
 takes effect only after the flagged request's last bank read has issued, and
-only then can the next P2 symbol begin. Once a flagged request has been
-accepted, no further request is accepted until the store is READY again with
-a new symbol. A timeout stops the acceptance of requests at once and sets
-``store_timeout_hit``. A request accepted before the timeout is answered in
-full, from the contents of the old symbol, and the banks return to the P2
-front end only once every accepted read has issued. READY then lasts
-``store_timeout`` x 1,024 + 2 cycles.
+only then can the next P2 symbol begin. Once a request with the release flag
+and the store's tag has been accepted, no further request is accepted until
+the store is READY again with a new symbol. A request offered right behind
+the flagged one therefore waits for the next symbol and is answered from it.
+
+A store that stays READY for ``store_timeout`` x 1,024 + 2 cycles is released
+by its timeout, which sets ``store_timeout_hit``. Requests are no longer
+accepted, and no bank read is issued after the timeout. Every beat of an
+accepted request that has not been issued by then is answered with zero
+estimates, in order, and the request's release flag has no further effect.
+The banks return to the P2 front end at most 4 cycles after READY ends,
+whatever ``est_tready`` does, so a stalled equalizer cannot stall the FFT
+engine.
 
 4.4 Requests
 ------------
@@ -211,6 +224,13 @@ front end only once every accepted read has issued. READY then lasts
 most four beats left to issue. A request whose first carrier lies above
 K\ :sub:`max` is answered with zero estimates and sets ``req_error``. Carriers
 above K\ :sub:`max` within a request are zero.
+
+A request is served from the store only when its tag equals the tag of the
+P2 symbol in the store. A request with another tag, such as a late request
+for a symbol that its timeout has released, is answered with zero estimates
+and no bank read, its release flag is ignored, and ``req_stale`` is set
+(``req_error`` is not, whatever its first carrier). It is answered in order
+and within the same latency as any other request.
 
 4.5 P1 results
 --------------
@@ -234,6 +254,17 @@ alone          its configuration and its traffic, and ignores the ring until the
                released in both domains.
 both           Both of the above, and the configuration is the reset values on both sides.
 ============== ===========================================================================
+
+A symbol cut by a core reset is not resumed. The first beat accepted after
+the reset starts a new symbol, so the rest of the cut symbol arrives as a
+short symbol of its own kind. A P2 rest is malformed and dropped, and a part A
+rest of fewer than 256 beats is not decoded. Both set ``car_error``.
+
+A configuration transfer that is under way when ``ring_rst_n`` is asserted
+either completes with the whole word of the update that started it, or leaves
+the core's configuration unchanged. The core never takes a cleared or partly
+changed word, because the word in transit is held in a register that the ring
+reset does not clear, until the core has acknowledged it.
 
 After ``rst_n`` is released, ``smp_in_ready`` rises once the P1 detector has
 zeroed its delay lines (512 cycles); ``car_tready`` and the request path are

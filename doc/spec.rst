@@ -346,6 +346,11 @@ partner above it. The last pair, m = K\ :sub:`max` / 6, is formed at
 
     S_last = u_(Kmax) + u_(Kmax-3)     D_last = u_(Kmax) - u_(Kmax-3)
 
+In both, the difference takes the pilot on the multiple of 6 less the other
+one, because the second transmitter's pilot is inverted only on the other
+one. The last pair therefore gives the second transmitter's response with
+the same sign as every other pair.
+
 A 32K symbol in extended mode gives 4,641 pairs.
 
 6.4 Pair writes
@@ -402,9 +407,18 @@ READY   last pair write completed                      release or timeout
 
 Requests are accepted only in READY. The equalizer releases the store by the
 release flag of its last request, and the release takes effect once that
-request's last bank read has been issued. A store that stays READY for more
-than ``store_timeout`` x 1,024 cycles is released and sets the sticky bit
-``store_timeout``. Writes and reads therefore never meet on one bank.
+request's last bank read has been issued. No request is accepted behind the
+flagged one until the next symbol is READY. The store keeps the tag of its
+symbol (``car_tuser``), and a request with another tag is answered with zero
+estimates without a bank read, so a late request never reads the next
+symbol and never releases it.
+
+A store that stays READY for more than ``store_timeout`` x 1,024 cycles is
+released and sets the sticky bit ``store_timeout_hit``. The interpolator then
+issues no further bank read, answers the unissued beats of accepted requests
+with zero estimates, and hands the banks back within 4 cycles, whether or not
+the equalizer takes its beats. Writes and reads therefore never meet on one
+bank, and a stalled equalizer cannot stall the FFT engine.
 
 8. Interpolator
 ===============

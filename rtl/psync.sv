@@ -21,7 +21,7 @@ module psync #(
   output wire logic         car_tready,
   input  wire logic [111:0] car_tdata,
   input  wire logic         car_tlast,
-  input  wire logic [3:0]   car_tuser,
+  input  wire logic [7:0]   car_tuser,
 
   input  wire logic         req_valid,
   output wire logic         req_ready,
@@ -72,6 +72,7 @@ module psync #(
   logic        ev_timeout;
   logic        ev_car_error;
   logic        ev_req_error;
+  logic        ev_req_stale;
 
   // --------------------------------------------------------------------------
   // Derotator and P1 detector
@@ -157,10 +158,12 @@ module psync #(
   logic        store_empty;
   logic        store_ready;
   logic [14:0] store_kmax;
+  logic [3:0]  store_tag;
   logic        fill_start;
   logic        fill_done;
   logic        fill_abort;
   logic [14:0] fill_kmax;
+  logic [3:0]  fill_tag;
   logic        wr_valid;
   logic [2:0]  wr_bank;
   logic [9:0]  wr_address;
@@ -190,6 +193,7 @@ module psync #(
     .fill_done     (fill_done),
     .fill_abort    (fill_abort),
     .fill_kmax     (fill_kmax),
+    .fill_tag      (fill_tag),
     .wr_valid      (wr_valid),
     .wr_bank       (wr_bank),
     .wr_address    (wr_address),
@@ -223,6 +227,7 @@ module psync #(
     .fill_done   (fill_done),
     .fill_abort  (fill_abort),
     .fill_kmax   (fill_kmax),
+    .fill_tag    (fill_tag),
     .wr_valid    (wr_valid),
     .wr_bank     (wr_bank),
     .wr_address  (wr_address),
@@ -230,6 +235,7 @@ module psync #(
     .store_empty (store_empty),
     .store_ready (store_ready),
     .store_kmax  (store_kmax),
+    .store_tag   (store_tag),
     .rd_enable   (rd_enable),
     .rd_address0 (rd_address0),
     .rd_address1 (rd_address1),
@@ -257,6 +263,7 @@ module psync #(
     .est_tlast    (est_tlast),
     .store_ready  (store_ready),
     .store_kmax   (store_kmax),
+    .store_tag    (store_tag),
     .rd_enable    (rd_enable),
     .rd_address0  (rd_address0),
     .rd_address1  (rd_address1),
@@ -269,7 +276,8 @@ module psync #(
     .rd_data3     (rd_data3),
     .rd_data4     (rd_data4),
     .store_release (store_release),
-    .ev_req_error (ev_req_error)
+    .ev_req_error (ev_req_error),
+    .ev_req_stale (ev_req_stale)
   );
 
   // --------------------------------------------------------------------------
@@ -293,6 +301,7 @@ module psync #(
     .ev_timeout     (ev_timeout),
     .ev_car_error   (ev_car_error),
     .ev_req_error   (ev_req_error),
+    .ev_req_stale   (ev_req_stale),
     .ev_decode_fail (dec_stb & ~dec_ok),
     .ev_detected    (det_stb),
     .ev_decoded     (dec_stb & dec_ok)

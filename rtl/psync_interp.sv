@@ -19,6 +19,7 @@ module psync_interp (
 
   input  wire logic         store_ready,
   input  wire logic [14:0]  store_kmax,
+  input  wire logic [3:0]   store_tag,
   output logic      [4:0]   rd_enable,
   output logic      [9:0]   rd_address0,
   output logic      [9:0]   rd_address1,
@@ -31,7 +32,8 @@ module psync_interp (
   input  wire logic [63:0]  rd_data3,
   input  wire logic [63:0]  rd_data4,
   output logic              store_release,
-  output logic              ev_req_error
+  output logic              ev_req_error,
+  output logic              ev_req_stale
 );
 
   // Entries behind the output register, for the beats in flight when
@@ -147,12 +149,13 @@ module psync_interp (
   logic [14:0] first_carrier;
   logic [7:0]  first_beats;
   logic        first_release;
+  logic [3:0]  first_tag;
 
   assign handshake = req_valid && req_ready;
 
   // Reserved request bits
   logic unused_reserved;
-  assign unused_reserved = ^req_data[31:24];
+  assign unused_reserved = ^req_data[31:28];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -167,6 +170,7 @@ module psync_interp (
       first_carrier <= req_data[14:0];
       first_beats   <= req_data[22:15];
       first_release <= req_data[23];
+      first_tag     <= req_data[27:24];
     end
   end
 
@@ -196,12 +200,29 @@ module psync_interp (
   logic [16:0] second_margin;
   logic [7:0]  second_beats;
   logic        second_release;
+  logic        second_zero;
+  logic        first_stale;
+  logic        flush_requests;
+  logic        owner;
+
+  // A timeout takes the store away while the interpolator still owns it.
+  // From then on no bank is read, and every beat not yet issued is a zero.
+  assign first_stale    = (first_tag != store_tag);
+  assign flush_requests = owner && !store_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ev_req_error <= 1'b0;
+      ev_req_stale <= 1'b0;
+      second_zero  <= 1'b0;
     end else begin
-      ev_req_error <= first_valid && margin_first[16];
+      ev_req_error <= first_valid && margin_first[16] && !first_stale;
+      ev_req_stale <= first_valid && first_stale;
+      if (first_valid) begin
+        second_zero <= first_stale || flush_requests;
+      end else if (flush_requests) begin
+        second_zero <= 1'b1;
+      end
     end
   end
 
@@ -269,6 +290,7 @@ module psync_interp (
   // last, and the next beat is one step on from them.
   logic [7:0]  beats_left;
   logic        active_release;
+  logic        active_zero;
   logic [4:0]  active_bank;
   logic [2:0]  active_phase;
   logic [16:0] active_margin;
@@ -292,6 +314,7 @@ module psync_interp (
   logic [3:0]  step_lanes;
   logic        new_last;
   logic        new_release;
+  logic        new_zero;
   logic [4:0]  new_enable;
   logic        start_nonnegative;
   logic        start_four;
@@ -331,9 +354,10 @@ module psync_interp (
 
   assign new_bank    = start_issue ? start_bank : step_bank;
   assign new_phase   = start_issue ? start_phase : step_phase;
-  assign new_lanes   = start_issue ? start_lanes : step_lanes;
+  assign new_zero    = flush_requests || (start_issue ? second_zero : active_zero);
+  assign new_lanes   = new_zero ? 4'd0 : (start_issue ? start_lanes : step_lanes);
   assign new_last    = start_issue ? (second_beats == 8'd0) : (beats_left == 8'd1);
-  assign new_release = start_issue ? second_release : active_release;
+  assign new_release = !new_zero && (start_issue ? second_release : active_release);
 
   // Pairs p and p + 1 always, p + 2 for phases 4 and 5
   assign new_enable[0] = new_bank[0] || new_bank[4] || ((new_phase >= 3'd4) && new_bank[3]);
@@ -346,6 +370,7 @@ module psync_interp (
     if (!rst_n) begin
       beats_left     <= 8'd0;
       active_release <= 1'b0;
+      active_zero    <= 1'b0;
       active_bank    <= 5'b00001;
       active_phase   <= 3'd0;
       active_margin  <= 17'd0;
@@ -355,6 +380,15 @@ module psync_interp (
       end
     end else begin
       rd_enable <= issue ? (new_enable & {5{new_lanes[0]}}) : 5'd0;
+
+      // The mark must stick while the output is stalled, so that no beat of
+      // the request reads a bank once the store has been handed back.
+      if (start_issue) begin
+        active_zero <= new_zero;
+      end else if (flush_requests) begin
+        active_zero <= 1'b1;
+      end
+
       if (start_issue) begin
         beats_left     <= second_beats;
         active_release <= second_release;
@@ -451,8 +485,6 @@ module psync_interp (
   logic credit_full;
   logic blocked;
   logic blocked_next;
-  logic owner;
-  logic idle;
   logic release_next;
 
   assign second_valid_next = first_valid || (second_valid && !start_issue);
@@ -476,15 +508,17 @@ module psync_interp (
 
   assign credit_full = (credit_next == 3'(BUFFER_DEPTH + 1));
 
-  // A request with the release flag closes the store to further requests
-  assign blocked_next = store_ready && (blocked || (handshake && req_data[23]));
+  // A request with the release flag and the store's tag closes the store to
+  // further requests.
+  assign blocked_next = store_ready && (blocked || (handshake && req_data[23] && (req_data[27:24] == store_tag)));
 
   // The release goes out in the cycle after the flagged request's last read
-  // issued. After a timeout the store waits for this release too, sent once
-  // nothing accepted is left to issue.
-  assign idle         = !first_valid && !second_valid && !more;
+  // issued. After a timeout it goes out once no request is left in the first
+  // stage, where it could not yet be marked, and no read is on its way to a
+  // bank.
   assign release_next = owner && !store_release &&
-                        ((issue_valid && issue_last && issue_release) || (!store_ready && !req_ready && idle));
+                        ((issue_valid && issue_last && issue_release) ||
+                         (flush_requests && !req_ready && !first_valid && (rd_enable == 5'd0)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -14,7 +14,7 @@ module psync_p2fe
   output logic              car_tready,
   input  wire logic [111:0] car_tdata,
   input  wire logic         car_tlast,
-  input  wire logic [3:0]   car_tuser,
+  input  wire logic [7:0]   car_tuser,
 
   output logic              p1a_valid,
   output logic              p1a_first,
@@ -34,6 +34,7 @@ module psync_p2fe
   output logic              fill_done,
   output logic              fill_abort,
   output logic      [14:0]  fill_kmax,
+  output logic      [3:0]   fill_tag,
   output logic              wr_valid,
   output logic      [2:0]   wr_bank,
   output logic      [9:0]   wr_address,
@@ -75,7 +76,7 @@ module psync_p2fe
   logic        p2_not_admitted;
 
   assign accept      = car_tvalid & car_tready;
-  assign starts_part = car_tuser == 4'd0;
+  assign starts_part = car_tuser[3:0] == 4'd0;
   assign starts_p2   = (car_tuser[2:0] != 3'd0) & (car_tuser[2:0] != 3'd7);
 
   assign next_in_symbol = accept ? ~car_tlast : in_symbol;
@@ -155,6 +156,7 @@ module psync_p2fe
   logic         beat_first;
   logic         beat_last;
   logic [3:0]   beat_user;
+  logic [3:0]   beat_tag;
   logic [111:0] beat_data;
 
   // The beat fields are read only in the cycle after a transfer, so they are
@@ -170,7 +172,8 @@ module psync_p2fe
   always_ff @(posedge clk) begin
     beat_first <= ~in_symbol;
     beat_last  <= car_tlast;
-    beat_user  <= car_tuser;
+    beat_user  <= car_tuser[3:0];
+    beat_tag   <= car_tuser[7:4];
     beat_data  <= car_tdata;
   end
 
@@ -218,6 +221,7 @@ module psync_p2fe
   logic [12:0]  last_index;
   logic [1:0]   lead;
   logic [14:0]  symbol_kmax;
+  logic [3:0]   symbol_tag;
   logic         pn_bit;
   logic [10:0]  reference;
   logic [1:0]   phase;
@@ -338,6 +342,7 @@ module psync_p2fe
       last_index     <= '0;
       lead           <= '0;
       symbol_kmax    <= '0;
+      symbol_tag     <= '0;
       pn_bit         <= 1'b0;
       reference      <= REF_INIT;
       phase          <= '0;
@@ -362,6 +367,7 @@ module psync_p2fe
         last_index     <= expected_last;
         lead           <= first_lead;
         symbol_kmax    <= first_kmax;
+        symbol_tag     <= beat_tag;
         pn_bit         <= PN_BITS[symbol_count[3:0]];
         reference      <= ref_start(beat_user);
         phase          <= '0;
@@ -545,6 +551,7 @@ module psync_p2fe
       fill_abort <= 1'b0;
       fill_done  <= 1'b0;
       fill_kmax  <= '0;
+      fill_tag   <= '0;
       done_delay <= '0;
     end else begin
       wr_valid   <= stripped_valid;
@@ -553,6 +560,7 @@ module psync_p2fe
 
       if (stripped_start) begin
         fill_kmax <= symbol_kmax;
+        fill_tag  <= symbol_tag;
       end
 
       if (stripped_start) begin

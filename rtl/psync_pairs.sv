@@ -13,6 +13,7 @@ module psync_pairs (
   input  wire logic        fill_done,
   input  wire logic        fill_abort,
   input  wire logic [14:0] fill_kmax,
+  input  wire logic [3:0]  fill_tag,
   input  wire logic        wr_valid,
   input  wire logic [2:0]  wr_bank,
   input  wire logic [9:0]  wr_address,
@@ -21,6 +22,7 @@ module psync_pairs (
   output logic             store_empty,
   output logic             store_ready,
   output logic      [14:0] store_kmax,
+  output logic      [3:0]  store_tag,
 
   input  wire logic [4:0]  rd_enable,
   input  wire logic [9:0]  rd_address0,
@@ -42,7 +44,7 @@ module psync_pairs (
   // ==========================================================================
 
   // RELEASING is READY after a timeout: requests are refused, but the banks
-  // stay with the interpolator until it reports that its reads have issued.
+  // stay with the interpolator until its last issued read has passed them.
   typedef enum logic [1:0] {
     EMPTY     = 2'd0,
     FILLING   = 2'd1,
@@ -136,12 +138,14 @@ module psync_pairs (
     end
   end
 
-  // Symbol size
+  // Symbol size and tag
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       store_kmax <= 15'd0;
+      store_tag  <= 4'd0;
     end else if ((state == EMPTY) && fill_start) begin
       store_kmax <= fill_kmax;
+      store_tag  <= fill_tag;
     end
   end
 

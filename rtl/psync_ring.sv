@@ -23,6 +23,7 @@ module psync_ring (
   input  wire logic        ev_timeout,
   input  wire logic        ev_car_error,
   input  wire logic        ev_req_error,
+  input  wire logic        ev_req_stale,
   input  wire logic        ev_decode_fail,
   input  wire logic        ev_detected,
   input  wire logic        ev_decoded
@@ -53,7 +54,7 @@ module psync_ring (
   logic        config_ack;
   logic        config_ack_sync;
   logic        status_req;
-  logic [7:0]  status_data;
+  logic [8:0]  status_data;
   logic        status_req_sync;
   logic        status_ack;
 
@@ -63,7 +64,7 @@ module psync_ring (
 
   logic [47:0] chain;
   logic [30:0] shadow;
-  logic [7:0]  gathered;
+  logic [8:0]  gathered;
   logic        update;
   logic        status_take;
   logic        config_pending;
@@ -82,7 +83,7 @@ module psync_ring (
       if (ring_sen) begin
         chain <= {ring_sdi, chain[47:1]};
       end else if (update) begin
-        chain[47:32] <= {8'b0, gathered};
+        chain[47:32] <= {7'b0, gathered};
       end
 
       if (update) begin
@@ -91,7 +92,7 @@ module psync_ring (
 
       // Status taken in the cycle of an update goes into the next report.
       if (update) begin
-        gathered <= status_take ? status_data : 8'b0;
+        gathered <= status_take ? status_data : 9'b0;
       end else if (status_take) begin
         gathered <= gathered | status_data;
       end
@@ -226,21 +227,21 @@ module psync_ring (
   // Status request, core side
   // --------------------------------------------------------------------------
 
-  logic [7:0] events;
-  logic [7:0] sticky;
+  logic [8:0] events;
+  logic [8:0] sticky;
   logic       status_start;
   logic [1:0] core_settle;
 
-  assign events = {1'b0, ev_decoded, ev_detected, ev_decode_fail, ev_req_error, ev_car_error, ev_timeout, ev_p2_dropped};
+  assign events = {ev_req_stale, 1'b0, ev_decoded, ev_detected, ev_decode_fail, ev_req_error, ev_car_error, ev_timeout, ev_p2_dropped};
 
   // The sticky bits come out of reset with core_reset set, which asks the
   // ring for a fresh configuration once it is out of reset.
-  assign status_start = (sticky != 8'b0) & ~status_req & ~status_ack_sync & ring_alive & (core_settle == 2'd3);
+  assign status_start = (sticky != 9'b0) & ~status_req & ~status_ack_sync & ring_alive & (core_settle == 2'd3);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_settle <= '0;
-      sticky      <= 8'b1000_0000;
+      sticky      <= 9'b0_1000_0000;
       status_req  <= 1'b0;
     end else begin
       if (core_settle != 2'd3) begin

@@ -37,7 +37,7 @@ module scan_flush_tb;
     .car_tready    (),
     .car_tdata     (112'd0),
     .car_tlast     (1'b0),
-    .car_tuser     (4'd0),
+    .car_tuser     (8'd0),
     .req_valid     (1'b0),
     .req_ready     (),
     .req_data      (32'd0),
