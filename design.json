@@ -31,7 +31,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
-    "seconds": 14,
+    "seconds": 15,
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",
@@ -43,7 +43,8 @@
       "+test=sizes +stall=1 +seed=4",
       "+test=p1offsets",
       "+test=protocol",
-      "+test=protocol +stall=1 +seed=5"
+      "+test=protocol +stall=1 +seed=5",
+      "+test=review"
     ]
   },
   "spec": "doc/spec.rst",

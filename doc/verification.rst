@@ -14,9 +14,11 @@ specification by an author who did not write the RTL. It checks every output
 stream exactly and in order against the model's vectors in ``tests/cases/``,
 and holds the port rules as assertions in every run: no ready in reset or in
 the first cycle after it, every core output but ``scan_out`` zero in reset,
-valid and data held until ready, samples at least 8 cycles apart, and the
-request latency of at most 10 cycles while ``est_tready`` is high. The runs
-are listed in the following table.
+valid and data held until ready, samples at least 8 cycles apart, the
+request latency of at most 10 cycles while ``est_tready`` is high, and no
+request accepted behind a flagged request for the stored symbol (its tag
+equal to that of the last P2 symbol taken) until the next P2 symbol's
+``car_tlast`` has been taken. The runs are listed in the following table.
 
 ================================ ===================================================================
 Run                              Adds
@@ -36,17 +38,72 @@ Run                              Adds
 ``protocol``                     P2 with no result, reserved codes, short part A, a request above
                                  K\ :sub:`max`, store timeouts, a one-beat and a three-beat P2 symbol
 ``protocol +stall=1 +seed=5``    the same under stalls
+``review``                       six directed tests of the pair store, the ring and the core reset
+                                 (section 2)
 ================================ ===================================================================
 
 The review findings map to these runs as ``doc/design_review.rst`` gives.
 
-2. Mutants
+2. Directed tests
+=================
+
+The ``review`` run holds one test for each of six rules of the interface
+specification (sections 4.3, 4.4 and 4.6), with a store timeout of 1 x 1,024
+cycles and without random stalls. Each rule is listed in the following table
+with what the testbench checks at the ports.
+
+==================== ================================================ ================================================
+Rule                 Traffic                                          Checked
+==================== ================================================ ================================================
+Release hold         flagged request of 214 beats for symbol n,       the next request is taken only after the
+(4.3)                request for n + 1 offered right behind it        ``car_tlast`` of n + 1, and is answered from
+                                                                      n + 1
+Timeout cut (4.3)    request of 214 beats taken as n becomes READY,   n + 1 is taken while ``est_tready`` is still
+                     ``est_tready`` low for 1,500 cycles              low, the request's beats are the model's up to
+                                                                      some beat and zero after it, with at least one
+                                                                      zero, and ``store_timeout_hit`` is set
+Late requests        n times out, two late requests for n (one        the late requests give zeros, n + 1's requests
+(4.3, 4.4)           flagged) are taken in n + 1's READY, then        are answered from n + 1 and release it (no
+                     n + 1's own requests                             second timeout), ``req_stale`` is set
+Last pilot pair      flat MISO channel at every size and carrier      estimates over K\ :sub:`max` - 6 to
+(specification 6.3)  mode, no noise                                   K\ :sub:`max` within 1 of level x
+                                                                      A\ :sub:`P2` x H, zero above, computed from
+                                                                      the channel and not from the model
+Ring reset in a      27 ring resets from 0 to 120 ns after the        the READY time of the next symbol matches the
+transfer (4.6)       update edge, 2 ns apart from 30 to 70 ns         timeout of the old word or of the new one, and
+                                                                      the sweep shows both
+Cut symbol (4.6)     core reset after 10 beats of part A, the other   no decode result, ``car_error`` and
+                     246 after it with ``car_tlast``                  ``core_reset`` set, then a new P1 and its part A
+                                                                      decode as usual
+==================== ================================================ ================================================
+
+Each test was seen to fail once on a bad design. The timeout cut and late
+request tests fail on the RTL before tags and zero answers were added: the
+next symbol waits for ``est_tready``, and a late request is answered from the
+next symbol. The other four fail on a copy of the RTL with one small change
+each, as listed below.
+
+============================================== ===================================================================
+Change                                         Testbench message
+============================================== ===================================================================
+Hold after a flagged request lasts one cycle   request 1 accepted behind a flagged request before the next P2
+                                               symbol was taken
+Last pair takes K\ :sub:`max` - 3 less         estimate beat 0 (request 0, beat 0) differs, at 8K carriers 6,811
+K\ :sub:`max`                                  to 6,813
+Crossing word cleared by the ring reset        store still READY after 2065 cycles, beyond the timeout of
+                                               either word (reset 50 ns after the update)
+Symbol state kept through a core reset         status read 0 is 0080, expected 0084
+============================================== ===================================================================
+
+3. Mutants
 ==========
 
 The sign-off command draws 30 mutants over all modules and 20 in control
 logic. In run R04 the testbench caught 29 of 30 and 18 of 20 of the default
 draw. A second draw (``--seed 2``), run before the last two changes to the
-front end and the testbench, gave 26 of 30 and 19 of 20. The
+front end and the testbench, gave 26 of 30 and 19 of 20. With symbol tags,
+the zero answers and the ``review`` run, the default draw gave 29 of 30 and
+19 of 20, and its two survivors are the first two of the table below. The
 survivors were read one by one, and none can be caught by a test that the
 specification allows.
 
@@ -67,7 +124,7 @@ Core reset synchronizer first stage stuck      The core leaves reset one edge ea
                                                interface gives ``req_ready`` as "high only when"
 ============================================== ====================================================================
 
-3. Not checked
+4. Not checked
 ==============
 
 - Scan shift and ``scan_mode`` are held at 0 in the testbench. The scan chains
@@ -75,6 +132,16 @@ Core reset synchronizer first stage stuck      The core leaves reset one edge ea
 - A host update strobe right after a ring reset sends a zero configuration to
   the core (review finding F5). The interface tells the host to shift its
   configuration first; no run exercises the wrong order.
+- The ring reset race reads the core's configuration through its
+  ``store_timeout`` alone, because the testbench does not reach inside the
+  design. A word that mixes the old and new values of ``p1_thresh`` or
+  ``loop_en`` while its timeout is whole would pass. A cleared word (no
+  timeout) and a mixed timeout field (0 or 3) fail.
+- The timeout cut test does not time the return of the banks to the four
+  cycles that the interface allows. It checks only that the next symbol is
+  taken while ``est_tready`` is low.
+- The tags of part A are left at zero, so that part A ignores its tag is not
+  checked.
 - The exact cycle on which ``smp_in_ready`` and ``car_tready`` first rise
   after a reset is checked only against the bounds that the interface gives.
 - The model's standard figures were typed from secondary sources, because the

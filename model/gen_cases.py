@@ -4,6 +4,7 @@
 # Writes the testbench vectors of tests/cases
 # ----------------------------------------------------------------------------
 
+import dataclasses
 import shutil
 import sys
 from pathlib import Path
@@ -25,7 +26,7 @@ STREAMS = {
     "smp_in":  ("smp_in.hex", 6),
     "smp_out": ("smp_out.hex", 6),
     "p1":      ("p1.hex", 10),
-    "car":     ("car.hex", 30),
+    "car":     ("car.hex", 32),
     "req":     ("req.hex", 8),
     "est":     ("est.hex", 57),
     "ring_wr": ("ring_wr.hex", 8),
@@ -48,6 +49,11 @@ OP_STATUS     = 0x0B
 OP_DECLARE    = 0x0C
 OP_COLLIDE    = 0x0D
 OP_EST_STALL  = 0x0E
+OP_WAIT_CAR   = 0x0F
+OP_BEATS_HELD = 0x10
+OP_REQS_CUT   = 0x11
+OP_REQS_NEAR  = 0x12
+OP_RING_RACE  = 0x13
 
 # status bits, ring bits [47:32]
 STATUS_P2_DROPPED    = 1 << 0
@@ -58,6 +64,7 @@ STATUS_DECODE_FAIL   = 1 << 4
 STATUS_DETECTED      = 1 << 5
 STATUS_DECODED       = 1 << 6
 STATUS_CORE_RESET    = 1 << 7
+STATUS_REQ_STALE     = 1 << 8
 
 S1_MISO = figures.P1_S1_T2_MISO
 
@@ -79,6 +86,9 @@ class Case:
         self.name = name
         self.streams = {key: [] for key in STREAMS}
         self.pending_est = 0
+        self.p2_count = 0
+        self.tag = 0
+        self.symbol_tag = None
 
     def op(self, code, count=0):
         assert 0 <= count < (1 << 24)
@@ -104,18 +114,53 @@ class Case:
         self.expect_p1(words)
         self.op(OP_WAIT_P1, len(words))
 
-    def beats(self, words):
-        self.streams["car"] += list(words)
-        self.op(OP_BEATS, len(words))
+    def tagged(self, words):
+        """Every symbol with a P2 code takes the count of such symbols mod 16
+        as its tag, so two P2 symbols in a row never share one."""
+        out = []
+        for word in words:
+            if self.symbol_tag is None:
+                code = (word >> 112) & 7
+                self.symbol_tag = 0
+                if 1 <= code <= 6:
+                    self.symbol_tag = self.p2_count % 16
+                    self.tag = self.symbol_tag
+                    self.p2_count += 1
+            out.append((word & ~(15 << 116)) | (self.symbol_tag << 116))
+            if (word >> 120) & 1:
+                self.symbol_tag = None
+        return out
 
-    def requests(self, requests, pairs=None, kmax=0):
+    def beats(self, words, code=OP_BEATS):
+        self.streams["car"] += self.tagged(words)
+        self.op(code, len(words))
+
+    def requests(self, requests, pairs=None, kmax=0, tag=None, store=None, code=OP_REQS,
+                 expected=None):
+        """Requests that name the last P2 symbol sent, unless tag says
+        otherwise, against a store that holds the symbol of tag store."""
+        tag = self.tag if tag is None else tag
+        store = tag if store is None else store
+        requests = [dataclasses.replace(r, tag=tag) for r in requests]
         self.streams["req"] += [r.word for r in requests]
-        self.op(OP_REQS, len(requests))
+        self.op(code, len(requests))
         if pairs is None:
             pairs = np.zeros((1, 4), dtype=np.int64)
-        beats, lasts, _ = model.interpolate(pairs, kmax, requests)
+        beats, lasts, _ = model.interpolate(pairs, kmax, requests, store)
+        if expected is not None:
+            beats = expected
         self.streams["est"] += [model.est_word(b, last) for b, last in zip(beats, lasts)]
         self.pending_est += len(beats)
+
+    def wait_car(self, count):
+        self.op(OP_WAIT_CAR, count)
+
+    def ring_race(self, old, new, delay_ps, symbol_words):
+        # ring reset delay_ps after the update of new, then one P2 symbol
+        # whose READY time tells which word the core holds
+        self.streams["ring_wr"] += [old, new]
+        self.streams["car"] += self.tagged(symbol_words)
+        self.op(OP_RING_RACE, delay_ps)
 
     def wait_est(self, count=None):
         count = self.pending_est if count is None else count
@@ -861,6 +906,183 @@ def case_ring():
     case.write()
 
 
+# ============================================================================
+# Review case
+# ============================================================================
+
+REVIEW_TIMEOUT = 1
+RACE_OLD = ring_word(timeout=1)
+RACE_NEW = ring_word(thresh=0x0200, timeout=2, loop_en=False)
+RACE_DELAYS_PS = (0, 10000, 20000) + tuple(range(30000, 72000, 2000)) + (80000, 100000, 120000)
+TOP_SIZES = (
+    ((8192, False), (8192, True), (4096, False), (2048, False), (1024, False)),
+    ((16384, False),),
+    ((16384, True),),
+    ((32768, False),),
+    ((32768, True),),
+)
+FLAT_H1 = 0.55 + 0.30j
+FLAT_H2 = -0.35 + 0.45j
+NEAR_LEVEL = 1500.0
+
+
+def review_decode(case, receiver, rng, offset=0, size=1024):
+    spectrum = p1a_spectrum(rng, offset, s2=S2_OF_SIZE[size])
+    result = model.p1_decode(spectrum)
+    assert result.ok and result.offset == offset
+    receiver.decode(result)
+    case.beats(p1a_words(spectrum))
+    case.wait_p1([result.p1_word])
+    return result
+
+
+def review_symbol(case, receiver, rng, h1, h2, size=1024, extended=False, offset=0, send=True,
+                  **options):
+    symbol = receiver.p2_symbol(size)
+    assert symbol is not None
+    beats = p2_symbol(rng, size, extended, symbol, offset, h1, h2, **options)
+    tuser = model.p2_tuser(size, extended)
+    words = model.car_words(beats, tuser)
+    if send:
+        case.beats(words)
+    return model.p2_pairs(beats, tuser, offset, symbol), words
+
+
+def flat_truth(kmax, request):
+    """Estimates of a flat channel from the pilot amplitude alone, with zero above K_max."""
+    amplitude = NEAR_LEVEL * figures.p2_pilot_amplitude(1024, True)
+    lane = [amplitude * FLAT_H1.real, amplitude * FLAT_H1.imag,
+            amplitude * FLAT_H2.real, amplitude * FLAT_H2.imag]
+    lane = [int(np.sign(v) * np.floor(abs(v) + 0.5)) for v in lane]
+    carriers = request.first + np.arange(4 * request.beats)
+    values = np.array([lane if k <= kmax else [0, 0, 0, 0] for k in carriers], dtype=np.int64)
+    return [values[4 * b:4 * b + 4] for b in range(request.beats)]
+
+
+def review_release_hold(case, receiver, rng):
+    """A flagged request with many beats left, and one for the next symbol
+    right behind it, which must wait for that symbol and read it."""
+    kmax = 852
+    review_decode(case, receiver, rng)
+    h1, h2 = channel(rng, 1024, kmax), channel(rng, 1024, kmax)
+    pairs, _ = review_symbol(case, receiver, rng, h1, h2)
+    case.requests([model.Request(0, 214, True)], pairs, kmax)
+    pairs, _ = review_symbol(case, receiver, rng, h2, h1)
+    case.requests([model.Request(100, 8, True)], pairs, kmax)
+    case.wait_est()
+
+
+def review_timeout_cut(case, receiver, rng):
+    """A store timeout while a long request issues into a stalled equalizer.
+    The next symbol must get in before est_tready returns, and the request
+    ends in zeros."""
+    kmax = 852
+    review_decode(case, receiver, rng)
+    h1, h2 = channel(rng, 1024, kmax), channel(rng, 1024, kmax)
+    pairs, _ = review_symbol(case, receiver, rng, h1, h2)
+    case.requests([model.Request(0, 214)], pairs, kmax, code=OP_REQS_CUT)
+    case.est_stall(1500)
+    pairs, words = review_symbol(case, receiver, rng, h2, h1, send=False)
+    case.beats(words, OP_BEATS_HELD)
+    case.wait_est()
+    case.requests([model.Request(40, 5, True)], pairs, kmax)
+    case.wait_est()
+    case.read_status(STATUS_DECODED | STATUS_STORE_TIMEOUT)
+
+
+def review_late_requests(case, receiver, rng):
+    """Requests for a symbol that its timeout released, offered once the
+    next symbol is READY: zeros, no release, req_stale."""
+    kmax = 852
+    review_decode(case, receiver, rng)
+    h1, h2 = channel(rng, 1024, kmax), channel(rng, 1024, kmax)
+    pairs, _ = review_symbol(case, receiver, rng, h1, h2)
+    late = case.tag
+    case.requests([model.Request(0, 4)], pairs, kmax)
+    case.wait_est()
+    case.idle(REVIEW_TIMEOUT * 1024 + 500)
+    case.read_status(STATUS_DECODED | STATUS_STORE_TIMEOUT)
+    pairs, _ = review_symbol(case, receiver, rng, h2, h1)
+    case.requests([model.Request(8, 3), model.Request(400, 2, True)], pairs, kmax, tag=late,
+                  store=case.tag)
+    case.requests([model.Request(0, 6), model.Request(kmax - 5, 2, True)], pairs, kmax)
+    case.wait_est()
+
+    # no timeout this time, so the symbol's own flag released it
+    case.idle(REVIEW_TIMEOUT * 1024 + 500)
+    case.read_status(STATUS_REQ_STALE)
+
+
+def review_ring_race(case, receiver, rng):
+    """Ring reset swept across the configuration load, one P2 symbol each."""
+    kmax = 852
+    h1, h2 = channel(rng, 1024, kmax), channel(rng, 1024, kmax)
+    for index, delay in enumerate(RACE_DELAYS_PS):
+        if index % figures.N_P2[1024] == 0:
+            review_decode(case, receiver, rng)
+        _, words = review_symbol(case, receiver, rng, h1, h2, send=False)
+        case.ring_race(RACE_OLD, RACE_NEW, delay, words)
+    case.read_status(STATUS_STORE_TIMEOUT)
+
+
+def review_top_pilots(case, receiver, rng):
+    """Top carriers of a flat MISO channel in every size, against the
+    channel itself rather than the model."""
+    for group in TOP_SIZES:
+        review_decode(case, receiver, rng, size=group[0][0])
+        for size, extended in group:
+            kmax = figures.k_max(size, extended)
+            pairs, _ = review_symbol(case, receiver, rng, FLAT_H1, FLAT_H2, size, extended,
+                                     level=NEAR_LEVEL, snr_db=300.0)
+            request = model.Request(kmax - 6, 2, True)
+            truth = flat_truth(kmax, request)
+            exact, _, _ = model.interpolate(pairs, kmax, [request])
+            assert np.abs(np.array(exact) - np.array(truth)).max() <= 1
+            case.requests([request], pairs, kmax, code=OP_REQS_NEAR, expected=truth)
+        case.wait_est()
+    case.read_status(STATUS_DECODED)
+
+
+def review_cut_part_a(case, receiver, rng):
+    """Core reset after 10 beats of part A. The other 246 follow as a short
+    part A, which is not decoded, and a new P1 then decodes as usual."""
+    spectrum = p1a_spectrum(rng, 0, s2=S2_OF_SIZE[1024])
+    words = p1a_words(spectrum)
+    case.beats(words[:10])
+    case.wait_car(10)
+    case.core_reset()
+    receiver.reset()
+    case.beats(words[10:])
+    case.idle(10000)
+    case.read_status(STATUS_CAR_ERROR | STATUS_CORE_RESET)
+
+    samples = p1_samples(rng, 1.3, lead=600, tail=1000, s2=S2_OF_SIZE[1024])
+    run = model.run_samples(samples)
+    assert len(run.detections) == 1
+    detection = run.detections[0]
+    case.samples(samples, run.derotated)
+    case.wait_p1([detection.p1_word])
+    spectrum = part_a_spectrum(run.derotated, detection.best)
+    result = model.p1_decode(spectrum)
+    assert result.ok and result.offset == 1
+    case.beats(p1a_words(spectrum))
+    case.wait_p1([result.p1_word])
+    case.status(STATUS_DETECTED | STATUS_DECODED)
+
+
+REVIEW_STEPS = (review_release_hold, review_timeout_cut, review_late_requests, review_ring_race,
+                review_top_pilots, review_cut_part_a)
+
+
+def case_review(steps=REVIEW_STEPS):
+    rng = np.random.default_rng(108)
+    case = Case("review")
+    receiver = Receiver()
+    case.ring([ring_word(timeout=REVIEW_TIMEOUT)])
+    for step in steps:
+        step(case, receiver, rng)
+    case.write()
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     case_workload()
@@ -870,6 +1092,7 @@ def main():
     case_core_reset()
     case_ring_reset()
     case_ring()
+    case_review()
     return 0
 
 

@@ -383,7 +383,10 @@ PN = figures.pn_bits().astype(np.int64)
 
 
 def symbol_kind(tuser):
-    """(fft size, extended, K_max) of a P2 tuser, or None for part A or malformed."""
+    """(fft size, extended, K_max) of a P2 tuser, or None for part A or malformed.
+
+    Bits [7:4] are the symbol's tag, which names it for the requests.
+    """
     code = tuser & 7
     extended = (tuser >> 3) & 1
     if code not in SIZE_CODES:
@@ -394,8 +397,12 @@ def symbol_kind(tuser):
     return size, bool(extended), figures.k_max(size, bool(extended))
 
 
-def p2_tuser(size, extended):
-    return CODE_OF_SIZE[size] | (8 if extended else 0)
+def p2_tuser(size, extended, tag=0):
+    return CODE_OF_SIZE[size] | (8 if extended else 0) | ((tag & 15) << 4)
+
+
+def tuser_tag(tuser):
+    return (tuser >> 4) & 15
 
 
 def first_bin(size, kmax, offset):
@@ -499,24 +506,31 @@ class Request:
     first: int
     beats: int
     release: bool = False
+    tag: int = 0
 
     @property
     def word(self):
-        return (self.first & 0x7FFF) | ((self.beats - 1) << 15) | (int(self.release) << 23)
+        return ((self.first & 0x7FFF) | ((self.beats - 1) << 15) | (int(self.release) << 23)
+                | ((self.tag & 15) << 24))
 
     @classmethod
     def from_word(cls, word):
-        return cls(word & 0x7FFF, ((word >> 15) & 0xFF) + 1, bool((word >> 23) & 1))
+        return cls(word & 0x7FFF, ((word >> 15) & 0xFF) + 1, bool((word >> 23) & 1), (word >> 24) & 15)
 
 
-def interpolate(pairs, kmax, requests):
-    """Estimate beats (each (4, 4)), their tlast flags and the req_error flags."""
+def interpolate(pairs, kmax, requests, tag=None):
+    """Estimate beats (each (4, 4)), their tlast flags and the req_error flags.
+
+    tag is that of the symbol in the store. A request with another tag is
+    stale and answered with zeros, without req_error.
+    """
     beats, lasts, errors = [], [], []
     for request in requests:
         carriers = request.first + np.arange(4 * request.beats)
         values = estimates(pairs, kmax, carriers)
-        error = request.first > kmax
-        if error:
+        stale = tag is not None and request.tag != tag
+        error = request.first > kmax and not stale
+        if error or stale:
             values[:] = 0
         errors.append(error)
         for b in range(request.beats):
@@ -541,11 +555,11 @@ def est_word(lanes, last=False):
 # ============================================================================
 
 def car_word(bins, last, tuser):
-    """{tlast, tuser, tdata}: bin j at [28j+27:28j] as {I, Q}."""
+    """{tlast, tuser[7:0], tdata}: bin j at [28j+27:28j] as {I, Q}."""
     word = 0
     for j, value in enumerate(np.asarray(bins, dtype=np.int64).reshape(4, 2)):
         word |= ((to_unsigned(int(value[0]), 14) << 14) | to_unsigned(int(value[1]), 14)) << (28 * j)
-    return word | ((tuser & 15) << 112) | (int(last) << 116)
+    return word | ((tuser & 0xFF) << 112) | (int(last) << 120)
 
 
 def car_words(beats, tuser):
@@ -563,4 +577,4 @@ def unpack_car_word(word):
     for j in range(4):
         lane = (word >> (28 * j)) & ((1 << 28) - 1)
         bins[j] = [wrap(lane >> 14, 14), wrap(lane & 0x3FFF, 14)]
-    return bins, bool((word >> 116) & 1), (word >> 112) & 15
+    return bins, bool((word >> 120) & 1), (word >> 112) & 0xFF

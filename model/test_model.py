@@ -296,6 +296,14 @@ def test_request_above_kmax():
     assert errors == [True] and not np.concatenate(beats).any() and lasts == [False, False, True]
 
 
+def test_stale_request():
+    kmax, _, _, pairs, _ = p2_case(1024, False, 0, 0, 5)
+    requests = [model.Request(0, 2, True, 3), model.Request(0, 2, False, 4)]
+    beats, lasts, errors = model.interpolate(pairs, kmax, requests, 4)
+    assert not np.concatenate(beats[:2]).any() and np.concatenate(beats[2:]).any()
+    assert errors == [False, False] and lasts == [False, True, False, True]
+
+
 def test_malformed_symbols():
     kmax, beats, tuser, _, _ = p2_case(2048, False, 0, 0, 6)
     assert model.p2_pairs(beats[:-1], tuser, 0, 0) is None
@@ -319,9 +327,10 @@ def test_unit_views():
 def test_packing():
     rng = np.random.default_rng(17)
     bins = rng.integers(-8192, 8192, (4, 2))
-    back, last, tuser = model.unpack_car_word(model.car_word(bins, True, 14))
-    assert np.array_equal(back, bins) and last and tuser == 14
-    request = model.Request(27840, 256, True)
+    back, last, tuser = model.unpack_car_word(model.car_word(bins, True, 0xAE))
+    assert np.array_equal(back, bins) and last and tuser == 0xAE
+    assert model.symbol_kind(tuser) == model.symbol_kind(tuser & 15)
+    request = model.Request(27840, 256, True, 9)
     assert model.Request.from_word(request.word) == request
     lanes = np.array([[-1, 2, -3, 4]] + [[0, 0, 0, 0]] * 3)
     assert model.est_word(lanes, True) == (1 << 224) | (0x3FFF << 42) | (2 << 28) | (0x3FFD << 14) | 4
