@@ -605,7 +605,10 @@ planned, and the strip west of the P1 spectrum is left to logic.
 ---------------
 
 The RTL is frozen at commit 8d7da38. After it, an RTL change needs a reason
-from a report, a review or a failing test, named in its commit message. The
+from a report, a review or a failing test, named in its commit message. One
+such change followed, for review findings R14 and R15 (commit 0219bde: P2
+symbol tags and zero beats after a store timeout). It added four
+``car_tuser`` pins and left the outline as it was. The
 outline that 46% starting utilization at 1.25:1 gives for the frozen RTL is
 the following.
 

@@ -30,9 +30,8 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
 [[allow]]
 what   = "unread_input"
-names  = ["req_data[24]", "req_data[25]", "req_data[26]", "req_data[27]",
-          "req_data[28]", "req_data[29]", "req_data[30]", "req_data[31]"]
-reason = "request bits 31 to 24 are reserved and ignored, as the interface specification states in section 2.2"
+names  = ["req_data[28]", "req_data[29]", "req_data[30]", "req_data[31]"]
+reason = "request bits 31 to 28 are reserved and ignored, as the interface specification states in section 2.2"
 
 # The views give the output load limit as 6.4e-14 in a library of 1 pF units,
 # which reads as zero.
