@@ -29,7 +29,7 @@ FLOOR_SCRIPTS := flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/floo
                  flow/pins.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/scan_stitch.tcl
 CTS_CONFIG    := flow/cts.mk
-CTS_SCRIPTS   := flow/cts_pre.tcl flow/cts_post.tcl
+CTS_SCRIPTS   := flow/cts_pre.tcl flow/cts_trunk.tcl flow/cts_post.tcl
 ROUTE_CONFIG  := flow/route.mk
 ROUTE_SCRIPTS := flow/grt_post.tcl
 

@@ -3,6 +3,7 @@
 #==============================================================================
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 # Port budgets count from the tree's mean arrival, so the constraints are
 # read again now that it stands.
@@ -72,42 +73,165 @@ foreach port {core_clk ring_clk} {
 }
 
 #------------------------------------------------------------------------------
+# South band tap padded to the root
+#------------------------------------------------------------------------------
+
+# Registers below a net, through tree cells and clock gates
+proc tree_registers {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_tree_cell $inst] || [string match *lgcp* [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            } elseif {[$iterm isClocked] && ![[$inst getMaster] isBlock]} {
+                lappend found [$inst getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    return $found
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [mid_arrival $pin]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
+# The tap leaves the trunk ahead of the root, so pads go in front of it until
+# the registers below both arrive together. Arrivals are taken from global
+# routes, because placement estimates price the trunk's Metal5 runs like
+# lower metal and would pad too much. A pad that would bring the tap in
+# later than the root is taken out again, since the tap's registers would
+# then set the insertion delay.
+set root [$block findInst core_clk_root]
+set tap  [$block findInst core_clk_tap]
+lassign [$tap getLocation] tap_x tap_y
+set tap_location [list [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]]
+set root_registers [tree_registers [[$root findITerm X] getNet]]
+set tap_registers  [tree_registers [[$tap findITerm X] getNet]]
+
+proc tap_gap {root_registers tap_registers} {
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+    expr {[mean_arrival $root_registers] - [mean_arrival $tap_registers]}
+}
+
+set pads      {}
+set gap       [tap_gap $root_registers $tap_registers]
+set first_gap $gap
+while {$gap > 0.0} {
+    if {[llength $pads] == 8} {
+        error "cts_post: the tap is still [format %.3f $gap] ns ahead of the root after 8 pads"
+    }
+    set tap_input [$tap findITerm A]
+    set feed_net  [$tap_input getNet]
+    set name core_clk_pad_[llength $pads]
+    set pad  [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list [$tap getName]/A] \
+                  -location $tap_location -buffer_name $name -net_name $name]
+    set pad  [$block findInst [get_full_name $pad]]
+    $pad rename $name
+    set next [tap_gap $root_registers $tap_registers]
+    if {$next < 0.0} {
+        set pad_net [[$pad findITerm X] getNet]
+        $tap_input disconnect
+        $tap_input connect $feed_net
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $pad_net
+        break
+    }
+    lappend pads $pad
+    set gap $next
+}
+foreach pad $pads {
+    set net [[$pad findITerm X] getNet]
+    $net rename [$pad getName]
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts [format "cts_post: south band tap %.3f ns ahead of the root, %.3f ns after %d pads, on global routes" \
+          $first_gap $gap [llength $pads]]
+
+set_dont_touch [lmap buffer [concat $pads [list $tap]] { $buffer getName }]
+
+# First branches below the root and the tap get the trunk's rule.
+foreach buffer [list $root $tap] {
+    assign_ndr -ndr clock_trunk -net [[[$buffer findITerm X] getNet] getName]
+}
+estimate_parasitics -placement
+
+#------------------------------------------------------------------------------
 # SRAM clock pins on the register tree
 #------------------------------------------------------------------------------
 
 # Each SRAM gets a buffer of its own beside its clock pin, fed from the tree
-# net whose arrival sets the pin about 0.2 ns ahead of the registers. That is
-# within the 0.4 ns allowed, with room for the routed wires. The lead eases
-# the SRAM's hold checks and lengthens its read path. Nets are tried nearest
-# first until the pin lands in time.
+# net whose arrival sets the pin about 0.2 ns ahead of the latest register
+# that takes its read data. That is within the 0.4 ns allowed, with room for
+# the routed wires, which on the trunk's Metal4 and Metal5 branches come out
+# faster than estimated here. The lead eases the SRAM's hold checks and
+# lengthens its read path. Nets are tried nearest first until the pin lands
+# in time.
 set lead_target  0.20
-set lead_max     0.35
+set lead_max     0.30
 set lead_min     0.10
 set buffer_delay 0.25
-set register_mean [mean_clock_arrival core_clk slow]
-set dbu [$block getDbUnitsPerMicron]
 
-set candidates {}
+set tree {}
 foreach entry [tree_nets core_clk] {
     lassign $entry net driver
-    if {[net_loads $net] >= 8} continue
+    if {[net_loads $net] >= 8 || [$driver isDoNotTouch]} continue
     set output [lindex [lmap iterm [$driver getITerms] {
         if {![$iterm isOutputSignal]} continue
         set iterm
     }] 0]
-    set arrival [mid_arrival "[$driver getName]/[[$output getMTerm] getName]"]
-    set gap [expr {$register_mean - $lead_target - $buffer_delay - $arrival}]
-    if {abs($gap) > 0.15} continue
     lassign [$driver getLocation] x y
-    lappend candidates [list $net $x $y]
+    lappend tree [list $net $x $y [mid_arrival "[$driver getName]/[[$output getMTerm] getName]"]]
 }
-puts "cts_post: register mean arrival [format %.3f $register_mean] ns at the slow corner,\
-      [llength $candidates] tree nets in reach of the SRAMs"
+
+# Register clock pins that take an SRAM's read data, through buffers
+proc reader_clock_pins {sram} {
+    set found {}
+    set queue [get_pins -of_objects [get_cells $sram] -filter "direction == output"]
+    while {[llength $queue]} {
+        set net   [get_nets -quiet -of_objects [lindex $queue 0]]
+        set queue [lrange $queue 1 end]
+        if {$net eq ""} continue
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            if {[regexp {^sg13g2_(buf|dlygate4sd[123])_} [get_property $cell ref_name]]} {
+                lappend queue {*}[get_pins -of_objects $cell -filter "direction == output"]
+            } else {
+                lappend found {*}[lmap pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
+                    get_full_name $pin
+                }]
+            }
+        }
+    }
+    return $found
+}
+
+proc latest_arrival {pins} {
+    tcl::mathfunc::max {*}[lmap pin $pins { mid_arrival $pin }]
+}
 
 foreach entry $::psync_sram_clock_pins {
     lassign $entry name pin_name
-    set sram  [$block findInst $name]
-    set iterm [$sram findITerm $pin_name]
+    set sram    [$block findInst $name]
+    set iterm   [$sram findITerm $pin_name]
+    set readers [reader_clock_pins $name]
+    if {![llength $readers]} {
+        error "cts_post: no register takes the read data of $name"
+    }
+    set reference [latest_arrival $readers]
     lassign [$iterm getAvgXY] found pin_x pin_y
     set box [$sram getBBox]
 
@@ -120,10 +244,13 @@ foreach entry $::psync_sram_clock_pins {
     }
     set location [list [expr {$pin_x / double($dbu)}] [expr {$buffer_y / double($dbu)}]]
 
-    set ranked [lsort -real -index 0 [lmap candidate $candidates {
-        lassign $candidate net x y
-        list [expr {hypot($x - $pin_x, $y - $buffer_y)}] $net
-    }]]
+    set ranked {}
+    foreach candidate $tree {
+        lassign $candidate net x y arrival
+        if {abs($reference - $lead_target - $buffer_delay - $arrival) > 0.15} continue
+        lappend ranked [list [expr {hypot($x - $pin_x, $y - $buffer_y)}] $net]
+    }
+    set ranked [lsort -real -index 0 $ranked]
 
     set placed 0
     foreach item $ranked {
@@ -134,9 +261,10 @@ foreach entry $::psync_sram_clock_pins {
                         -location $location -buffer_name ${name}_clock -net_name ${name}_clock]
         set buffer [$block findInst [get_full_name $buffer]]
         estimate_parasitics -placement
-        set lead [expr {$register_mean - [mid_arrival $name/$pin_name]}]
+        set lead [expr {[latest_arrival $readers] - [mid_arrival $name/$pin_name]}]
         if {$lead >= $lead_min && $lead <= $lead_max} {
-            puts [format "cts_post: %s/%s on %s, %.3f ns ahead" $name $pin_name [$net getName] $lead]
+            puts [format "cts_post: %s/%s on %s, %.3f ns ahead of %d readers" \
+                      $name $pin_name [$net getName] $lead [llength $readers]]
             set placed 1
             break
         }
@@ -147,7 +275,7 @@ foreach entry $::psync_sram_clock_pins {
         odb::dbNet_destroy $buffer_net
     }
     if {!$placed} {
-        error "cts_post: no tree net puts $name/$pin_name within $lead_max ns ahead of the registers"
+        error "cts_post: no tree net puts $name/$pin_name within $lead_max ns ahead of its readers"
     }
 }
 

@@ -1,5 +1,5 @@
 #==============================================================================
-# cts_pre.tcl  SRAM clock pins off the tree
+# cts_pre.tcl  SRAM clock pins off the tree, then the trunk
 #==============================================================================
 
 # The tree builder would balance the SRAMs as sinks of a tree of their own.
@@ -23,3 +23,5 @@ if {[llength $::psync_sram_clock_pins] != 8} {
     error "cts_pre: [llength $::psync_sram_clock_pins] SRAM clock pins on core_clk, 8 expected"
 }
 puts "cts_pre: [llength $::psync_sram_clock_pins] SRAM clock pins taken off core_clk"
+
+source [file join [file dirname [info script]] cts_trunk.tcl]
