@@ -155,7 +155,7 @@ while {$gap > 0.0} {
 }
 foreach pad $pads {
     set net [[$pad findITerm X] getNet]
-    $net rename [$pad getName]
+    $net rename [$pad getName]_out
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
 puts [format "cts_post: south band tap %.3f ns ahead of the root, %.3f ns after %d pads, on global routes" \

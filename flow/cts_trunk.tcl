@@ -164,9 +164,10 @@ set tap_net [[$tap findITerm X] getNet]
 [$tap findITerm A] disconnect
 [$tap findITerm A] connect [[$feed findITerm X] getNet]
 
-# Each net takes the name of its driver.
+# Each net takes the name of its driver with _out, since a net and a cell of
+# one name clash in the netlist.
 foreach buffer [concat $trunk [list $tap]] {
-    [[$buffer findITerm X] getNet] rename [$buffer getName]
+    [[$buffer findITerm X] getNet] rename [$buffer getName]_out
 }
 
 puts [format "cts_trunk: %d buffers from the pin to the root at (%.0f, %.0f) um, tap at (%.0f, %.0f) um for %d sinks below row 2" \
