@@ -68,7 +68,7 @@ named by their ``+test=`` argument.
      - A clock root at the core's centre lay on a pair bank, and far sinks pushed insertion to 2.7 to 3.0 ns.
      - high
      - Root in channel A above the corridor, a trunk from the southwest pin and a tap for the south band.
-     - run: the clock check script after clock tree synthesis (``make check-clock``): insertion 1.717 ns and skew 0.367 ns in run R04; the trunk was not built (F6)
+     - run: the clock check script on the routed layout (``make check-clock``): insertion 1.771 ns and skew 0.388 ns with the trunk in run R06
    * - R10
      - The two south SRAMs did not fit west of centre with the clock corner kept free.
      - low
@@ -121,10 +121,10 @@ testbenches and the flow. They are listed with the same columns.
      - None in the design. The host shifts its configuration in before the first update after a ring reset (interface 3).
      - not tested; listed as a weakness
    * - F6
-     - The plan's scripted trunk from the southwest pin to a root in channel A was meant to keep insertion under 2.7 ns. The tree builder's own tree, with the SRAM clock pins hung on it after the build, reached 1.717 ns and 0.211 ns of skew at the registers.
+     - The tree builder's own tree, with the SRAM clock pins hung on it after the build, already met the limits (1.717 ns and 0.211 ns at the registers in R04), so the plan's trunk looked unneeded. It was built in R06 as planned, and gave 1.771 ns and 0.388 ns with the SRAM leads, against 1.652 ns and 0.347 ns for the builder's tree on the same RTL. The plan's root at y = 1,320 um lies inside row 2 on this core; the root stands in the middle of channel A instead.
      - low
-     - None needed for the limits: the trunk was not built. The clock structure is the flow's SRAM clock handling around the builder's tree (specification 11).
-     - run R04; ``make check-clock``
+     - Trunk and tap as the plan gives them (specification 11). The SRAM leads are set against each SRAM's own read registers, since against the register mean one bank came out 0.499 ns ahead after routing.
+     - runs R04 and R06; ``make check-clock``
    * - F7
      - The power vias from the Metal1 rails to the TopMetal1 straps took the whole strap width and closed the vertical tracks under every strap; with logic spread under banks 3 and 4, global routing overflowed by 2,721 to 4,098 tracks.
      - medium

@@ -510,13 +510,38 @@ synchronizers of their own domains. ``ring_rst_n`` is also synchronized into
 ``scan_mode`` the reset synchronizers are bypassed, so that the reset pins
 control the flops.
 
-The ``core_clk`` tree is built by the tree builder with clusters of at most
-8 sinks (the kit's fanout limit). The SRAM clock pins are taken off the clock
-before the tree is built and hung on the register tree afterwards, at most
-0.4 ns ahead of the registers that take their read data, which helps both the
-late read data and the long hold at the SRAM inputs. ``ring_clk`` has a small
-tree of its own near the west edge. The insertion delay must stay within
-2.7 ns and the skew within 0.6 ns at the slow corner.
+``core_clk`` enters at the southwest corner. A trunk of four placed buffers
+(sg13g2_buf_16) runs from the pin north past the south SRAMs' keep-out, east
+along the south band and north through the corridor of row 2, to the root in
+the middle of channel A, with a buffer at each bend and at most 1 mm apart.
+A tap on the corridor run drives the 1,561 sinks below row 2 (derotator, P1
+detector, P1 result registers, reset synchronizers). Pads in front of the tap
+bring its registers to the root's arrival. The trunk, the pads and the first
+branches below the root and the tap are routed on Metal4 and Metal5 at
+double width and spacing, and every clock net above the leaves keeps to
+those two layers.
+
+Below the root and the tap the tree builder makes the branches and leaves,
+with clusters of at most 8 sinks (the kit's fanout limit) and bounded skew.
+The trees behind the clock gates are built first, so that the branches above
+them are balanced against their delay. The SRAM clock pins are taken off the
+clock before the tree is built and hung on the register tree afterwards, at
+most 0.4 ns ahead of the registers that take their read data, which helps
+both the late read data and the long hold at the SRAM inputs. ``ring_clk``
+has a small tree of its own near the west edge. The insertion delay must stay
+within 2.7 ns and the skew within 0.6 ns at the slow corner.
+
+The following table gives the delays along the trunk at the slow corner,
+from the flow's extraction of the routed layout (commit 14037bd).
+
+================== ==========
+Point              Arrival
+================== ==========
+Root input         0.54 ns
+Root output        0.73 ns
+Tap output         0.88 ns
+Registers          1.60 to 1.77 ns
+================== ==========
 
 Scan is full scan with eight chains, seven on ``core_clk`` and one on
 ``ring_clk``. Clock gates are the kit's gate with a test enable

@@ -20,6 +20,7 @@ R02   2738027    placement   +0.663     0          -0.585     not run    not run
 R03   2738027    sign-off    +0.666     0          +0.036     0          0        801,462        r03
 R04   86a326a    sign-off    +0.396     0          +0.045     0          0        803,155        r04
 R05   2befbb0    sign-off    +0.396     0          +0.045     0          0        803,155        r04
+R06   876af8a    sign-off    +0.430     0          +0.045     0          0        809,157        r06
 ===== ========== =========== ========== ========== ========== ========== ======== ============== =========
 
 R01 and R02 give the synthesized cell area, R03 and R04 the placed area with
@@ -27,4 +28,6 @@ scan flops, clock tree and repair buffers. Placed hold is before the clock
 tree, where it is not yet repaired. R03's layout used the flow settings that
 commit 09402e1 holds; R04's layout is the frozen RTL with those settings,
 judged by the configuration of commit 86a326a, and R04 is the first
-SIGNOFF PASS. R05 repeats R04 from a clean checkout with equal figures.
+SIGNOFF PASS. R05 repeats R04 from a clean checkout with equal figures. R06
+is the RTL with P2 symbol tags (after the freeze, for two review findings)
+laid out with the planned clock trunk, judged with its own commit.

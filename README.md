@@ -9,53 +9,51 @@ interpolated estimates, four carriers per clock.
 
 ![Routed layout](runs/routed.png)
 
-**Status: SIGNOFF PASS** on run R04 (29 checks passed), repeated from a
-clean checkout of commit 2befbb0 (run R05: the same verdict and the same
-figures, `record` 18 of 18), with the project's own checks passing on the same
-layout. One caveat remains: the kit's extra DRC rules, clean on the first pass
-(R03), were not run on the final layout.
+**Status: SIGNOFF PASS** on run R06 (commit 876af8a, 29 checks passed), with
+the project's own checks passing on the same layout. R06 has the RTL with P2
+symbol tags, changed after the freeze for two review findings, and the
+planned `core_clk` trunk. The kit's extra DRC rules run outside the main
+sign-off (see Open below).
 
 ## Targets and results
 
 The table gives each target of the specification against its measured
-result. R03 is the first full pass (RTL of commit 2738027) and R04 the pass on
-the frozen RTL of commit 8d7da38, laid out with the flow of commit 09402e1 and
-judged with the configuration of commit 86a326a; `runs/` has their records.
-Timing is at the slow corner (1.08 V, 125 C) with 5% derates, hold at every
-corner, all from the sign-off command's own extraction.
+result in run R06, which built and judged commit 876af8a; `runs/` has the
+records of every run. Timing is at the slow corner (1.08 V, 125 C) with 5%
+derates, hold at every corner, all from the sign-off command's own
+extraction.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `core_clk` setup, func | 103 MHz (9.708 ns), 0.3 ns uncertainty | +0.396 ns | R04 |
-| Hold, every mode and corner | 50 ps uncertainty | +0.045 ns (fast corner) | R04 |
-| Scan shift and capture | 25 MHz on both clocks | +3.846 ns setup, +0.045 ns hold | R04 |
-| Port budgets | limits file, by interface | met (sign-off `sdc`, `constrained`, port skew 0.101 ns) | R04 |
-| Clock insertion delay | at most 2.7 ns | 1.717 ns (sign-off mean 1.669 ns) | R04, `make check-clock` |
-| Clock skew | at most 0.6 ns | 0.211 ns at the registers; 0.367 ns with the SRAM pins' intended lead | R04, `make check-clock` |
-| Request to first estimate beat | at most 10 cycles | 10 cycles | bench `workload`, commit 8d7da38 |
-| 32K P2 symbol | 6,961 cycles | 6,961 cycles | bench `workload`, commit 8d7da38 |
-| P1 decode (recorded) | about 9,500 cycles at 16 lanes | 8,819 cycles | bench `workload`, commit 8d7da38 |
-| Aspect | about 1.25:1, wider than tall | 1.250:1 | R04 |
+| `core_clk` setup, func | 103 MHz (9.708 ns), 0.3 ns uncertainty | +0.430 ns | R06 |
+| Hold, every mode and corner | 50 ps uncertainty | +0.045 ns (fast corner) | R06 |
+| Scan shift and capture | 25 MHz on both clocks | +4.253 ns setup, +0.045 ns hold | R06 |
+| Port budgets | limits file, by interface | met (sign-off `sdc`, `constrained`, port skew 0.088 ns) | R06 |
+| Clock insertion delay | at most 2.7 ns | 1.771 ns (sign-off mean 1.678 ns) | R06, `make check-clock` |
+| Clock skew | at most 0.6 ns | 0.213 ns (sign-off); 0.388 ns with the SRAM pins' intended lead | R06, `make check-clock` |
+| Request to first estimate beat | at most 10 cycles | 10 cycles | bench `workload`, R06 |
+| 32K P2 symbol | 6,961 cycles | 6,961 cycles | bench `workload`, R06 |
+| P1 decode (recorded) | about 9,500 cycles at 16 lanes | 8,819 cycles | bench `workload`, R06 |
+| Aspect | about 1.25:1, wider than tall | 1.250:1 | R06 |
 | Starting utilization | 46% | 46.6% at the floorplan | R02, R04 |
-| Pin sides, clock corner | by interface; `core_clk` southwest | as specified | `make check-floorplan`, R04 |
-| Signal layers | Metal1 to Metal5; TopMetal2 left free | as specified | R04 |
-| Static IR drop | at most 3% per rail | 0.093% | R04 |
-| DRC and LVS | clean | 0 markers (main rules); LVS clean | R04 |
-| Cell count | about 31,000 | 40,412 logic cells | R04, see below |
+| Pin sides, clock corner | by interface; `core_clk` southwest | as specified | `make check-floorplan`, R06 |
+| Signal layers | Metal1 to Metal5; TopMetal2 left free | as specified | R06 |
+| Static IR drop | at most 3% per rail | 0.071% | R06 |
+| DRC and LVS | clean | 0 markers (main rules); LVS clean | R06 |
+| Cell count | about 31,000 | 40,549 logic cells | R06, see below |
 
 **Open:** the design holds about 30% more cells than the plan's 31,000, with
 `OFFSET_LANES` at 16, the lowest setting (specification, section 12). The
-clock tree is the tree builder's, below the SRAM handling that the flow adds;
-the plan's scripted trunk from the southwest pin was not built, because the
-built tree meets the insertion and skew limits. The kit's extra DRC rules ran
-clean in R03 and are left out of later runs, as at a release. The fast-corner
-hold margin is thin (0.045 ns). The hand-off Liberty models leave out the
-`set_max_delay` crossings between the clocks, so they may be tighter than the
-block.
+kit's extra DRC rules (80 minutes) are left out of the main run, as at a
+release; they ran clean in R03 and are run once on each final layout apart
+(run record R06, section 4). The fast-corner hold margin is thin (0.045 ns).
+The hand-off Liberty models leave out the `set_max_delay` crossings between
+the clocks, so they may be tighter than the block.
 
-The RTL is frozen at commit 8d7da38 (specification, section 13.3): die
-2,627.52 x 2,109.24 um (5,542,070 um2), core 2,607.36 x 2,086.56 um
-(5,440,413 um2).
+The RTL was frozen at commit 8d7da38 (specification, section 13.3) and changed
+once since, for review findings R14 and R15 (commit 0219bde). The outline is
+unchanged: die 2,627.52 x 2,109.24 um (5,542,070 um2), core 2,607.36 x
+2,086.56 um (5,440,413 um2).
 
 ## Building
 
