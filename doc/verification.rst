@@ -103,7 +103,7 @@ logic. In run R04 the testbench caught 29 of 30 and 18 of 20 of the default
 draw. A second draw (``--seed 2``), run before the last two changes to the
 front end and the testbench, gave 26 of 30 and 19 of 20. With symbol tags,
 the zero answers and the ``review`` run, the default draw gave 29 of 30 and
-19 of 20, and its two survivors are the first two of the table below. The
+19 of 20 (also in run R06), and its two survivors are the first two of the table below. The
 survivors were read one by one, and none can be caught by a test that the
 specification allows.
 
@@ -139,7 +139,10 @@ Core reset synchronizer first stage stuck      The core leaves reset one edge ea
   timeout) and a mixed timeout field (0 or 3) fail.
 - The timeout cut test does not time the return of the banks to the four
   cycles that the interface allows. It checks only that the next symbol is
-  taken while ``est_tready`` is low.
+  taken while ``est_tready`` is low. A one-off run of the ``review`` and
+  ``protocol`` runs with a probe bound into the pair store, which is not part
+  of the bench, read at most 2 cycles between the end of READY and EMPTY over
+  32 timeouts.
 - The tags of part A are left at zero, so that part A ignores its tag is not
   checked.
 - The exact cycle on which ``smp_in_ready`` and ``car_tready`` first rise

@@ -91,6 +91,7 @@ main run. Their result is given here once the run has ended.
 5. Not checked
 ==============
 
-The hold margin at the fast corner is still thin (0.045 ns). The routing check
+The hold margin at the fast corner is still thin (0.045 ns, on the pair
+write data into bank 0, against the SRAM's hold requirement). The routing check
 notes that nets with the trunk's non-default rule were held to the LEF's
 spacing, not to the rule's double spacing.
