@@ -142,7 +142,7 @@ Core reset synchronizer first stage stuck      The core leaves reset one edge ea
   taken while ``est_tready`` is low. A one-off run of the ``review`` and
   ``protocol`` runs with a probe bound into the pair store, which is not part
   of the bench, read at most 2 cycles between the end of READY and EMPTY over
-  32 timeouts.
+  33 timeouts.
 - The tags of part A are left at zero, so that part A ignores its tag is not
   checked.
 - The exact cycle on which ``smp_in_ready`` and ``car_tready`` first rise
