@@ -85,8 +85,19 @@ within 0.03 ns, and the clock cells take 21,682 against 20,234 um2.
 4. Extra DRC rules
 ==================
 
-The kit's extra DRC rules were started on the same GDS at the end of the
-main run. Their result is given here once the run has ended.
+The kit's extra DRC rules were run once on the same GDS, by a copy of the
+configuration that sets ``extra_rules = true``, with ``signoff run ... --only
+drc -j 4`` (77 minutes). The main and the extra rules found no marker, and
+the report no longer noted the extra rules as left out:
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 4618 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The copy of the configuration is not kept in the repository, and the main
+configuration still leaves the extra rules out, as a release run does.
 
 5. Not checked
 ==============

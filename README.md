@@ -13,7 +13,7 @@ interpolated estimates, four carriers per clock.
 the project's own checks passing on the same layout. R06 has the RTL with P2
 symbol tags, changed after the freeze for two review findings, and the
 planned `core_clk` trunk. The kit's extra DRC rules run outside the main
-sign-off (see Open below).
+sign-off; they ran clean once on R06's GDS (run record R06, section 4).
 
 ## Targets and results
 
@@ -39,14 +39,14 @@ extraction.
 | Pin sides, clock corner | by interface; `core_clk` southwest | as specified | `make check-floorplan`, R06 |
 | Signal layers | Metal1 to Metal5; TopMetal2 left free | as specified | R06 |
 | Static IR drop | at most 3% per rail | 0.071% | R06 |
-| DRC and LVS | clean | 0 markers (main rules); LVS clean | R06 |
+| DRC and LVS | clean | 0 markers (main rules, and the extra rules in a separate run); LVS clean | R06 |
 | Cell count | about 31,000 | 40,549 logic cells | R06, see below |
 
 **Open:** the design holds about 30% more cells than the plan's 31,000, with
 `OFFSET_LANES` at 16, the lowest setting (specification, section 12). The
-kit's extra DRC rules (80 minutes) are left out of the main run, as at a
-release; they ran clean in R03 and are run once on each final layout apart
-(run record R06, section 4). The fast-corner hold margin is thin (0.045 ns).
+kit's extra DRC rules (77 minutes) are left out of the main run, as at a
+release, and were run apart on R06's GDS with no marker; a new layout needs
+that run again. The fast-corner hold margin is thin (0.045 ns).
 The hand-off Liberty models leave out the `set_max_delay` crossings between
 the clocks, so they may be tighter than the block.
 
