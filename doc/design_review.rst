@@ -111,15 +111,15 @@ testbenches and the flow. They are listed with the same columns.
      - The store passes through a releasing state: requests stop at once, and the banks return once no read is on its way to them. Accepted beats that are not yet issued are zeros since R14 (interface 4.3).
      - bench ``protocol`` (timeout) and ``review``
    * - F4
-     - Metal5 straps over the standard cells run parallel to the Metal1 rails and block the stacked vias from TopMetal1, so the grid could not be built.
+     - The plan's Metal5 straps over the standard cells would take Metal5 tracks that the signals use outside the SRAMs, while the drop is far below its limit without them. An earlier text of this row said that such a grid could not be built; no run was made that showed it, and that claim is withdrawn.
      - low
-     - Metal5 straps only in the SRAM macro grids; rails joined to TopMetal1 directly (specification 14).
-     - run: the floorplan stage; IR drop in the sign-off run
+     - Metal5 straps only in the SRAM macro grids, by choice; rails joined to TopMetal1 directly (specification 14). Static drop 0.071% in run R06.
+     - IR drop in the sign-off run
    * - F5
      - An update strobe sent right after a ring reset copies the cleared chain, so the core receives zero configuration (threshold 0, no timeout).
      - medium
-     - None in the design. The host shifts its configuration in before the first update after a ring reset (interface 3).
-     - not tested; listed as a weakness
+     - A ring reset loads the chain's configuration bits with the core's reset values, so an update before any shift sends the reset configuration (interface 3 and 4.6). RTL change after the freeze.
+     - bench ``review``
    * - F6
      - The tree builder's own tree, with the SRAM clock pins hung on it after the build, already met the limits (1.717 ns and 0.211 ns at the registers in R04), so the plan's trunk looked unneeded. It was built in R06 as planned, and gave 1.771 ns and 0.388 ns with the SRAM leads, against 1.652 ns and 0.347 ns for the builder's tree on the same RTL. The plan's root at y = 1,320 um lies inside row 2 on this core; the root stands in the middle of channel A instead.
      - low

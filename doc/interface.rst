@@ -135,9 +135,9 @@ The ring is a 48-bit shift register. While ``ring_sen`` is high, every
 ``ring_sdo`` shows bit 0. An edge with ``ring_upd`` high and ``ring_sen`` low
 copies bits [31:0] into the configuration and starts its transfer to the core,
 and loads bits [47:32] with the status gathered since the previous update,
-which is then cleared. Note that a ring reset clears the chain, so the host
-must shift its configuration in before the first update after a ring reset,
-or the core receives a threshold of 0 and no timeout.
+which is then cleared. A ring reset loads the configuration bits of the
+chain with the reset values of the table below and clears its status bits,
+so an update sent before any shift gives the core the reset configuration.
 
 ========= ================== ========= =============================================================
 Bits      Field              Reset     Meaning
@@ -249,9 +249,9 @@ rst_n alone    Clears the core: derotator, P1 detector (which then zeroes its li
                P2 front end, pair store (EMPTY), interpolator, decode result, core copy of the
                configuration (reset values). All core ports stop accepting. The core asks the
                ring for its configuration and sets ``core_reset``.
-ring_rst_n     Clears the ring's shift register, configuration shadow and status. The core keeps
-alone          its configuration and its traffic, and ignores the ring until the reset has been
-               released in both domains.
+ring_rst_n     Sets the ring's shift register and configuration shadow to the reset values and
+alone          clears the gathered status. The core keeps its configuration and its traffic, and
+               ignores the ring until the reset has been released in both domains.
 both           Both of the above, and the configuration is the reset values on both sides.
 ============== ===========================================================================
 

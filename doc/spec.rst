@@ -630,10 +630,11 @@ planned, and the strip west of the P1 spectrum is left to logic.
 ---------------
 
 The RTL is frozen at commit 8d7da38. After it, an RTL change needs a reason
-from a report, a review or a failing test, named in its commit message. One
-such change followed, for review findings R14 and R15 (commit 0219bde: P2
-symbol tags and zero beats after a store timeout). It added four
-``car_tuser`` pins and left the outline as it was. The
+from a report, a review or a failing test, named in its commit message. Two
+such changes followed. The first, for review findings R14 and R15 (commit
+0219bde: P2 symbol tags and zero beats after a store timeout), added four
+``car_tuser`` pins. The second, for finding F5, gives the ring chain's
+configuration bits the core's reset values. Neither changed the outline. The
 outline that 46% starting utilization at 1.25:1 gives for the frozen RTL is
 the following.
 
@@ -653,11 +654,11 @@ chip. Each SRAM has a macro grid of Metal5 straps, 2 um every 20 um, across its
 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins on Metal4, joined to the TopMetal1
 straps above.
 
-The plan also had Metal5 straps over the standard cells. Metal5 runs
-parallel to the rails, so such a strap lies across the stacked vias from
-TopMetal1 down to the rails and the grid cannot be built (design review,
-later findings). The rails are therefore joined to TopMetal1 directly, which
-leaves Metal5 to the signals outside the SRAMs.
+The plan also had Metal5 straps over the standard cells. They were left out
+by choice, and no layout with them was built. The rails are joined to
+TopMetal1 directly, which leaves every Metal5 track outside the SRAM grids to
+the signals, and the static drop without the straps is 0.071% in run R06,
+against the limit of 3%.
 
 The workload run draws 42.7 mW (sign-off power check of run R03), about 36 mA
 at 1.2 V. Spread over about 34 TopMetal1 straps and the Metal1 rails between them,

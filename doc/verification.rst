@@ -38,7 +38,7 @@ Run                              Adds
 ``protocol``                     P2 with no result, reserved codes, short part A, a request above
                                  K\ :sub:`max`, store timeouts, a one-beat and a three-beat P2 symbol
 ``protocol +stall=1 +seed=5``    the same under stalls
-``review``                       six directed tests of the pair store, the ring and the core reset
+``review``                       seven directed tests of the pair store, the ring and the core reset
                                  (section 2)
 ================================ ===================================================================
 
@@ -47,8 +47,8 @@ The review findings map to these runs as ``doc/design_review.rst`` gives.
 2. Directed tests
 =================
 
-The ``review`` run holds one test for each of six rules of the interface
-specification (sections 4.3, 4.4 and 4.6), with a store timeout of 1 x 1,024
+The ``review`` run holds one test for each of seven rules of the interface
+specification (sections 3, 4.3, 4.4 and 4.6), with a store timeout of 1 x 1,024
 cycles and without random stalls. Each rule is listed in the following table
 with what the testbench checks at the ports.
 
@@ -72,6 +72,11 @@ Last pilot pair      flat MISO channel at every size and carrier      estimates 
 Ring reset in a      27 ring resets from 0 to 120 ns after the        the READY time of the next symbol matches the
 transfer (4.6)       update edge, 2 ns apart from 30 to 70 ns         timeout of the old word or of the new one, and
                                                                       the sweep shows both
+Update after a       ``p1_thresh`` 0xFFFF and the loop off, a ring    the P1 result and the derotated samples after
+ring reset (3, 4.6)  reset alone, an update without a shift, then a   it are the model's with the reset configuration
+                     P1 at offset 0.3 through the samples             (a threshold of 0, 0x00FF, 0x0101 or 0xFFFF, or
+                                                                      the loop off, changes them), and
+                                                                      ``p1_detected`` is set
 Cut symbol (4.6)     core reset after 10 beats of part A, the other   no decode result, ``car_error`` and
                      246 after it with ``car_tlast``                  ``core_reset`` set, then a new P1 and its part A
                                                                       decode as usual
@@ -80,12 +85,17 @@ Cut symbol (4.6)     core reset after 10 beats of part A, the other   no decode 
 Each test was seen to fail once on a bad design. The timeout cut and late
 request tests fail on the RTL before tags and zero answers were added: the
 next symbol waits for ``est_tready``, and a late request is answered from the
-next symbol. The other four fail on a copy of the RTL with one small change
-each, as listed below.
+next symbol. The other five fail on a copy of the RTL with one small change
+each, as listed below. The first change puts back the chain's reset value
+from before finding F5 was fixed. In that run the readback after a ring reset
+was checked against zero, as that RTL gives, since every run otherwise stops
+at the readback first.
 
 ============================================== ===================================================================
 Change                                         Testbench message
 ============================================== ===================================================================
+Chain cleared by the ring reset                P1 result 10 is 4003d0b8fa, expected 400a574d2a (m\ :sub:`best`
+                                               976 from a threshold of 0, against 2,647)
 Hold after a flagged request lasts one cycle   request 1 accepted behind a flagged request before the next P2
                                                symbol was taken
 Last pair takes K\ :sub:`max` - 3 less         estimate beat 0 (request 0, beat 0) differs, at 8K carriers 6,811
@@ -129,9 +139,11 @@ Core reset synchronizer first stage stuck      The core leaves reset one edge ea
 
 - Scan shift and ``scan_mode`` are held at 0 in the testbench. The scan chains
   are flushed by ``make check-scan`` on the layout's netlist instead.
-- A host update strobe right after a ring reset sends a zero configuration to
-  the core (review finding F5). The interface tells the host to shift its
-  configuration first; no run exercises the wrong order.
+- The update after a ring reset (review finding F5) is checked through
+  ``p1_thresh`` and ``loop_en`` alone. The reset ``store_timeout`` of 0x0190
+  would take 409,600 cycles to show, more than the whole ``review`` run, so a
+  word that carried the right threshold and loop bit with another timeout
+  would pass.
 - The ring reset race reads the core's configuration through its
   ``store_timeout`` alone, because the testbench does not reach inside the
   design. A word that mixes the old and new values of ``p1_thresh`` or

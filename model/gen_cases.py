@@ -54,6 +54,7 @@ OP_BEATS_HELD = 0x10
 OP_REQS_CUT   = 0x11
 OP_REQS_NEAR  = 0x12
 OP_RING_RACE  = 0x13
+OP_RING_UPD   = 0x14
 
 # status bits, ring bits [47:32]
 STATUS_P2_DROPPED    = 1 << 0
@@ -184,6 +185,10 @@ class Case:
 
     def ring_reset(self, cycles=8):
         self.op(OP_RING_RESET, cycles)
+
+    def ring_update(self, cycles=4):
+        # update strobe without a shift, cycles of ring_clk from now
+        self.op(OP_RING_UPD, cycles)
 
     def wait_smp(self, count):
         self.op(OP_WAIT_SMP, count)
@@ -911,6 +916,7 @@ def case_ring():
 # ============================================================================
 
 REVIEW_TIMEOUT = 1
+NEVER_THRESH = 0xFFFF
 RACE_OLD = ring_word(timeout=1)
 RACE_NEW = ring_word(thresh=0x0200, timeout=2, loop_en=False)
 RACE_DELAYS_PS = (0, 10000, 20000) + tuple(range(30000, 72000, 2000)) + (80000, 100000, 120000)
@@ -1043,6 +1049,35 @@ def review_top_pilots(case, receiver, rng):
     case.read_status(STATUS_DECODED)
 
 
+def review_update_after_ring_reset(case, receiver, rng):
+    """A ring reset alone and an update without a shift. The chain's reset
+    values must reach the core in place of a threshold out of reach and the
+    loop off, which the next P1 shows."""
+    # Own generator, so that the steps after this one keep their vectors.
+    rng = np.random.default_rng(109)
+    samples = p1_samples(rng, 0.3, lead=600, tail=1000, s2=S2_OF_SIZE[1024])
+    run = model.run_samples(samples)
+    assert len(run.detections) == 1 and len(run.loads) == 1
+
+    # A cleared chain, the old word, a threshold one off and the loop off
+    # each change the result or the derotated samples.
+    others = ((0, False), (NEVER_THRESH, False), (model.DETECT_THRESHOLD - 1, True),
+              (model.DETECT_THRESHOLD + 1, True), (model.DETECT_THRESHOLD, False))
+    for thresh, loop_en in others:
+        other = model.run_samples(samples, thresh, loop_en)
+        assert ([d.p1_word for d in other.detections] != [d.p1_word for d in run.detections]
+                or not np.array_equal(other.derotated, run.derotated)), (thresh, loop_en)
+
+    case.ring([ring_word(thresh=NEVER_THRESH, timeout=REVIEW_TIMEOUT, loop_en=False)])
+    case.ring_reset()
+    case.ring_update()
+    case.samples(samples, run.derotated)
+    case.expect_p1([run.detections[0].p1_word])
+    case.wait_smp(len(samples))
+    receiver.detection()
+    case.read_status(STATUS_DETECTED)
+
+
 def review_cut_part_a(case, receiver, rng):
     """Core reset after 10 beats of part A. The other 246 follow as a short
     part A, which is not decoded, and a new P1 then decodes as usual."""
@@ -1071,7 +1106,7 @@ def review_cut_part_a(case, receiver, rng):
 
 
 REVIEW_STEPS = (review_release_hold, review_timeout_cut, review_late_requests, review_ring_race,
-                review_top_pilots, review_cut_part_a)
+                review_top_pilots, review_update_after_ring_reset, review_cut_part_a)
 
 
 def case_review(steps=REVIEW_STEPS):

@@ -74,9 +74,11 @@ module psync_ring (
   assign update      = ring_upd & ~ring_sen;
   assign status_take = status_req_sync & ~status_ack;
 
+  // The configuration bits come out of reset with the core's reset values,
+  // so an update before any shift still sends a usable configuration.
   always_ff @(posedge ring_clk or negedge ring_side_rst_n) begin
     if (!ring_side_rst_n) begin
-      chain    <= '0;
+      chain    <= {17'b0, CONFIG_RESET};
       shadow   <= CONFIG_RESET;
       gathered <= '0;
     end else begin
