@@ -80,10 +80,13 @@ set_load 0.015 [all_outputs]
 # Design rules
 #------------------------------------------------------------------------------
 
-# The SRAM views state their output load limit as 6.4e-14 in a library whose
-# unit is 1 pF, so the timer reads it as zero. Every driver is held instead to
-# the standard cells' default limit of 0.3 pF.
 set_max_capacitance 0.3 [current_design]
+
+# The SRAM views state their read data load limit as 6.4e-14 in a library
+# whose unit is 1 pF, so the timer reads it as zero. The kit's own figure,
+# 0.064 pF, is set on the pins here.
+set srams [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_*"]
+set_max_capacitance 0.064 [get_pins -of_objects $srams -filter "direction == output"]
 
 #------------------------------------------------------------------------------
 # Port budgets in ns, input and output

@@ -33,11 +33,11 @@ what   = "unread_input"
 names  = ["req_data[28]", "req_data[29]", "req_data[30]", "req_data[31]"]
 reason = "request bits 31 to 28 are reserved and ignored, as the interface specification states in section 2.2"
 
-# The views give the output load limit as 6.4e-14 in a library of 1 pF units,
-# which reads as zero.
+# The views give the read data load limit as 6.4e-14 in a library of 1 pF
+# units, which reads as zero.
 [[timing.macro_pin]]
 name   = ["*.u_macro/A_DOUT*"]
-reason = "the SRAM outputs have a load limit that reads as zero pF, so they are held to the design limit of 0.3 pF in the SDC"
+reason = "the SRAM views' read data load limit reads as zero pF, so the SDC holds these pins to the kit's own figure of 0.064 pF"
 
 # -----------------------------------------------------------------------------
 # Modes (the SDC reads SIGNOFF_MODE)
