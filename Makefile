@@ -32,6 +32,7 @@ CTS_CONFIG    := flow/cts.mk
 CTS_SCRIPTS   := flow/cts_pre.tcl flow/cts_trunk.tcl flow/cts_post.tcl
 ROUTE_CONFIG  := flow/route.mk
 ROUTE_SCRIPTS := flow/grt_post.tcl
+ECO_SCRIPTS   := flow/eco.tcl flow/rc_corners.tcl flow/fill.tcl
 
 ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(CURDIR)/$(BUILD) \
@@ -41,7 +42,7 @@ CHECK_CMD      = openroad -exit -no_splash scripts/check_floorplan.tcl
 PICTURE_CMD    = openroad -exit -no_splash
 STREAM_VERSION := $(shell klayout -v 2>/dev/null)
 
-.PHONY: all synth floorplan place cts route final pictures timing place-timing equivalence early \
+.PHONY: all synth floorplan place cts route eco final pictures timing place-timing equivalence early \
         signoff check-floorplan check-floorplan-selftest FORCE
 .DELETE_ON_ERROR:
 all: final
@@ -73,7 +74,10 @@ $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
 $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
 	$(call stamp,$(PNR_VERSION),$< $(ROUTE_CONFIG) $(ROUTE_SCRIPTS))
 
-$(STAMPS)/final.hash: $(STAMPS)/route.hash FORCE
+$(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
+	$(call stamp,$(PNR_VERSION),$< $(ECO_SCRIPTS))
+
+$(STAMPS)/final.hash: $(STAMPS)/eco.hash FORCE
 	$(call stamp,$(PNR_VERSION) $(STREAM_VERSION),$<)
 
 #------------------------------------------------------------------------------
@@ -126,18 +130,32 @@ $(DEFS)/4_cts.def: $(STAMPS)/cts.hash | $(DEFS)/3_place.def
 
 #------------------------------------------------------------------------------
 # Routing: global routing with repair, port buffers and antennas, then
-# detailed routing and fill cells
+# detailed routing
 #------------------------------------------------------------------------------
 
-route: $(DEFS)/5_route.def
+route: $(DEFS)/5_2_route.def
 
 # The global routing stage fails where overflow is left, so that detailed
 # routing starts only from a clean global route.
-$(DEFS)/5_route.def: $(STAMPS)/route.hash | $(DEFS)/4_cts.def
+$(DEFS)/5_2_route.def: $(STAMPS)/route.hash | $(DEFS)/4_cts.def
 	rm -f $(RESULTS)/5_* $(RESULTS)/route.guide $(DEFS)/5_* $(REPORTS)/5_* $(REPORTS)/congestion*
 	$(ORFS) do-5_1_grt
 	STAGE_ODB=$(RESULTS)/5_1_grt.odb STAGE_DEF=$(DEFS)/5_1_grt.def $(PNR_CMD) scripts/write_def.tcl
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route
+	STAGE_ODB=$(RESULTS)/5_2_route.odb STAGE_DEF=$@ $(PNR_CMD) scripts/write_def.tcl
+
+#------------------------------------------------------------------------------
+# Repairs on the detailed routes at the sign-off RC corners, then fill cells
+#------------------------------------------------------------------------------
+
+eco: $(DEFS)/5_route.def
+
+$(DEFS)/5_route.def: $(STAMPS)/eco.hash | $(DEFS)/5_2_route.def
+	rm -rf $(RESULTS)/5_2_eco.odb $(RESULTS)/eco $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(DEFS)/5_route.def \
+	    $(REPORTS)/5_2_eco*
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fill.tcl RUN_LOG_NAME_STEM=5_3_fillcell
+	$(ORFS) do-5_route do-5_route.sdc
 	STAGE_ODB=$(RESULTS)/5_route.odb STAGE_DEF=$@ $(PNR_CMD) scripts/write_def.tcl
 
 #------------------------------------------------------------------------------
@@ -207,9 +225,9 @@ place-timing: $(DEFS)/3_place.def
 
 # Setup and hold of each stage at both corners, with the flow's constraints:
 # placed and clock tree stages on estimated wires, global routing on its
-# routes, the final layout extracted
+# routes, the routed and final layouts extracted at the sign-off RC corners
 TIMING_STAGES = place:3_place:0:placement cts:4_cts:1:placement grt:5_1_grt:1:global_routing \
-                final:6_final:1:extracted
+                route:5_2_route:1:extracted final:6_final:1:extracted
 
 timing: $(DEFS)/6_final.def
 	mkdir -p $(TIMING)
@@ -217,7 +235,7 @@ timing: $(DEFS)/6_final.def
 	    set -- $$(echo $$entry | tr : ' '); stage=$$1; database=$$2; tree=$$3; parasitics=$$4; \
 	    for corner in slow fast; do \
 	        STAGE_ODB=$(RESULTS)/$$database.odb STAGE_SDC=$(FLOW_SDC) STAGE_TREE=$$tree \
-	        STAGE_PARASITICS=$$parasitics TIMING_CORNER=$$corner \
+	        STAGE_PARASITICS=$$parasitics STAGE_SPEF=$(TIMING)/$${stage}_$$corner TIMING_CORNER=$$corner \
 	            $(PNR_CMD) scripts/report_timing.tcl > $(TIMING)/$${stage}_$$corner.txt 2>&1 || exit 1; \
 	        printf '%-6s %-5s' $$stage $$corner; \
 	        grep -A4 "^corner" $(TIMING)/$${stage}_$$corner.txt | grep -v corner | tr '\n' ' '; echo; \

@@ -26,7 +26,10 @@ set parasitics [expr {[info exists ::env(STAGE_PARASITICS)] ? $::env(STAGE_PARAS
 switch $parasitics {
     placement      { estimate_parasitics -placement }
     global_routing { estimate_parasitics -global_routing }
-    extracted      { extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules }
+    extracted      {
+        source flow/rc_corners.tcl
+        extract_rc_corners $::env(STAGE_SPEF) $corner $platform/rcx_patterns.rules $platform/lef/sg13g2_tech.lef
+    }
     default        { error "report_timing: unknown parasitics $parasitics" }
 }
 
