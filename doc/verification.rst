@@ -134,7 +134,52 @@ Core reset synchronizer first stage stuck      The core leaves reset one edge ea
                                                interface gives ``req_ready`` as "high only when"
 ============================================== ====================================================================
 
-4. Not checked
+4. Planted faults
+=================
+
+Every sign-off run plants the faults below in a copy of the project and its
+build, one at a time, and fails unless each of them fails a check that passes
+on the clean copy. The first seven are small RTL changes kept as patches in
+``tests/faults/``. They are the changes of section 2, with the behaviour from
+before the fixes of R14 and R15 put back, and the chain's reset value from
+before finding F5. The other five each damage one input of the project's own
+checks. The faults are listed in the following table with the runs or the
+check that caught them.
+
+============================= ========================================== ==================================================
+Fault                         Breaks                                     Caught by
+============================= ========================================== ==================================================
+``release_hold_one_cycle``    the hold after a flagged request lasts     ``review`` and both ``sizes`` runs
+                              one cycle (R12)
+``last_pair_reversed``        the last pair takes K\ :sub:`max` - 3      ``review`` and nine other runs, which compare the
+                              less K\ :sub:`max` (R13)                   top carriers with the model
+``timeout_waits_for_reads``   after a timeout the banks return only      ``review``, where the next symbol waits for
+                              once every accepted beat has issued (R14)  ``est_tready``
+``stale_tag_ignored``         requests are not checked against the       ``review``, where a late request is answered from
+                              stored symbol's tag (R15)                  the next symbol
+``crossing_word_reset``       the ring reset clears the crossing word    ``review``, where the store stays READY past the
+                              (R16)                                      timeout of either word
+``symbol_state_kept``         the carrier input keeps its symbol state   ``review`` (no ``car_error``) and both
+                              through a core reset (R17)                 ``core_reset`` runs (no progress)
+``chain_reset_cleared``       the ring chain comes out of reset cleared  every run, at the readback after the first ring
+                              (F5)                                       reset
+``ring_status_unreset``       the core's sticky status bits have no      ``make check-xprop``, with ``ring_sdo`` unknown
+                              reset
+``routing_above_metal5``      the router's top layer is TopMetal1        ``make check-floorplan``, routing layers
+``ring_output_unconstrained`` ``ring_sdo`` has no output delay           ``make check-flow``, an unconstrained endpoint in
+                                                                         every mode
+``scan_chain_cut``            the 400th flop of chain 3 has its scan     ``make check-scan``, chain 3 ends after 399 flops
+                              input tied low
+``sram_clock_on_root``        the clock pin of pair bank 3 is moved to   ``make check-clock``, SRAM lead and skew
+                              the net of the ``core_clk`` port
+============================= ========================================== ==================================================
+
+The fault of finding F5 stops every run at the readback after the first ring
+reset, so it does not reach the ``review`` run's own test of the update after
+a ring reset. The layout checks read the stage files of the copy as they are
+and never rerun a flow stage.
+
+5. Not checked
 ==============
 
 - Scan shift and ``scan_mode`` are held at 0 in the testbench. The scan chains

@@ -106,3 +106,81 @@ reason = "configuration and status words, held from the request until the acknow
 # and R06.
 [decks]
 extra_rules = false
+
+# -----------------------------------------------------------------------------
+# Faults
+# -----------------------------------------------------------------------------
+
+# Review cases R12 to R17 and finding F5, each of which fails the review run
+[[fault]]
+name  = "release_hold_one_cycle"
+patch = "tests/faults/release_hold_one_cycle.patch"
+fails = "bench:run/test=review"
+
+[[fault]]
+name  = "last_pair_reversed"
+patch = "tests/faults/last_pair_reversed.patch"
+fails = "bench:run/test=review"
+
+[[fault]]
+name  = "timeout_waits_for_reads"
+patch = "tests/faults/timeout_waits_for_reads.patch"
+fails = "bench:run/test=review"
+
+[[fault]]
+name  = "stale_tag_ignored"
+patch = "tests/faults/stale_tag_ignored.patch"
+fails = "bench:run/test=review"
+
+[[fault]]
+name  = "crossing_word_reset"
+patch = "tests/faults/crossing_word_reset.patch"
+fails = "bench:run/test=review"
+
+[[fault]]
+name  = "symbol_state_kept"
+patch = "tests/faults/symbol_state_kept.patch"
+fails = "bench:run/test=review"
+
+[[fault]]
+name  = "chain_reset_cleared"
+patch = "tests/faults/chain_reset_cleared.patch"
+fails = "bench:run/test=review"
+
+# The project's own checks, each on one damaged input
+[[fault]]
+name    = "ring_status_unreset"
+patch   = "tests/faults/ring_status_unreset.patch"
+command = "make check-xprop"
+says    = "control outputs unknown after reset"
+
+# The stage files are marked old (-o), so that make reads them as they are
+# and never reruns the flow in the copy after a patched setting.
+[[fault]]
+name    = "routing_above_metal5"
+patch   = "tests/faults/routing_above_metal5.patch"
+command = "make -o build/flow/def/2_floorplan.def -o build/flow/def/3_place.def check-floorplan"
+says    = "FAIL  routing layers"
+needs   = ["build/flow/def/2_floorplan.def", "build/flow/def/3_place.def"]
+
+[[fault]]
+name    = "ring_output_unconstrained"
+patch   = "tests/faults/ring_output_unconstrained.patch"
+command = "make -o build/flow/def/3_place.def check-flow"
+says    = "FAIL  constrained func"
+needs   = ["build/flow/def/3_place.def", "build/flow/results/ihp-sg13g2/psync/base/3_place.odb"]
+
+[[fault]]
+name    = "scan_chain_cut"
+build   = "EDIT_ODB=build/flow/results/ihp-sg13g2/psync/base/6_final.odb sh tests/faults/edit_layout.sh tests/faults/scan_cut.tcl"
+command = "make check-scan"
+says    = "FAIL  chain 3"
+needs   = ["build/flow/results/ihp-sg13g2/psync/base/6_final.odb"]
+
+[[fault]]
+name    = "sram_clock_on_root"
+build   = "EDIT_ODB=build/flow/results/ihp-sg13g2/psync/base/6_final.odb sh tests/faults/edit_layout.sh tests/faults/clock_sram_root.tcl"
+command = "make check-clock"
+says    = "FAIL  SRAM lead"
+needs   = ["build/flow/results/ihp-sg13g2/psync/base/6_final.odb",
+           "build/flow/results/ihp-sg13g2/psync/base/6_final.spef"]
