@@ -180,17 +180,96 @@ $(GDS)/psync.gds: $(DEFS)/6_final.def
 # Pictures of the placed and routed layout
 #------------------------------------------------------------------------------
 
-pictures: $(PICTURES)/placed.png $(PICTURES)/routed.png
+pictures: $(PICTURES)/placed.png $(PICTURES)/routed.png $(PICTURES)/clock.png $(PICTURES)/congestion.png
+
+# Highlights, labels and heat maps need OpenROAD's GUI, which runs headless
+# on the offscreen platform. The congestion view routes the design again,
+# with the flow's layers and capacities.
+ROUTING_LAYERS = $(foreach bound,MIN MAX,$(bound)_ROUTING_LAYER=$(shell \
+                     sed -n 's/^export $(bound)_ROUTING_LAYER *= *//p' $(FLOW_CONFIG)))
 
 $(PICTURES)/placed.png: PICTURE_VIEW = density
 $(PICTURES)/placed.png: $(DEFS)/3_place.def
 $(PICTURES)/routed.png: PICTURE_VIEW = wires
 $(PICTURES)/routed.png: $(DEFS)/6_final.def
+$(PICTURES)/clock.png: PICTURE_VIEW = clock
+$(PICTURES)/clock.png: $(DEFS)/6_final.def
+$(PICTURES)/congestion.png: PICTURE_VIEW = congestion
+$(PICTURES)/congestion.png: PICTURE_DEF = $(DEFS)/5_1_grt.def
+$(PICTURES)/congestion.png: $(DEFS)/5_route.def flow/fastroute.tcl
 $(PICTURES)/%.png:
 	mkdir -p $(@D)
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_VIEW=$(PICTURE_VIEW) QT_QPA_PLATFORM=offscreen \
-	    $(PICTURE_CMD) scripts/save_picture.tcl \
+	PICTURE_DEF=$(or $(PICTURE_DEF),$<) PICTURE_PNG=$@ PICTURE_VIEW=$(PICTURE_VIEW) \
+	    PICTURE_ROUTING=flow/fastroute.tcl $(ROUTING_LAYERS) QT_QPA_PLATFORM=offscreen \
+	    $(PICTURE_CMD) -gui scripts/save_picture.tcl \
 	    > $(@:.png=.log) 2>&1 || { tail -n 20 $(@:.png=.log); exit 1; }
+
+#------------------------------------------------------------------------------
+# Worst paths of the final layout, for the run records
+#------------------------------------------------------------------------------
+
+PATHS        := $(BUILD)/paths
+PATHS_LAYOUT ?= $(RESULTS)/6_final.odb
+PATHS_SPEF   ?= $(RESULTS)/6_final.spef
+PATHS_MODE   ?= func
+PATHS_CORNER ?= slow
+PATHS_CHECK  ?= setup
+PATHS_COUNT  ?= 10
+
+.PHONY: worst-paths record-paths
+
+# $(call worst_paths,LAYOUT,SPEF,MODE,CORNER,CHECK,COUNT,ROWS)
+define worst_paths
+	@test -f $(1) || { echo "worst-paths: no layout $(1)"; exit 1; }
+	@test -s $(2) || { echo "worst-paths: no parasitics $(2)"; exit 1; }
+	@mkdir -p $(dir $(7))
+	PATHS_LAYOUT=$(1) PATHS_SPEF=$(2) PATHS_SDC=$(SIGNOFF_SDC) SIGNOFF_MODE=$(3) PATHS_CORNER=$(4) \
+	    PATHS_CHECK=$(5) PATHS_COUNT=$(6) PATHS_ROWS=$(7) $(PNR_CMD) scripts/worst_paths.tcl \
+	    > $(7:.tsv=.log) 2>&1 || { tail -n 20 $(7:.tsv=.log); exit 1; }
+endef
+
+# One mode, corner and check, on the flow's extraction unless PATHS_SPEF
+# names another one of the same corner
+worst-paths:
+	$(call worst_paths,$(PATHS_LAYOUT),$(PATHS_SPEF),$(PATHS_MODE),$(PATHS_CORNER),$(PATHS_CHECK),$(PATHS_COUNT),$(PATHS)/$(PATHS_CHECK)_$(PATHS_MODE)_$(PATHS_CORNER).tsv)
+	@sed -n '/^$(PATHS_CHECK), mode/,$$p' $(PATHS)/$(PATHS_CHECK)_$(PATHS_MODE)_$(PATHS_CORNER).log
+
+# Setup in the functional mode at the slow corner and hold in every mode at
+# the fast corner, on the layout and extraction of a sign-off run. The run's
+# own DEF is timed, because the flow's database may have been rebuilt since.
+RECORD_RUN       ?= $(SIGNOFF_OUT)
+RECORD_PATHS     := $(PATHS)/record
+RECORD_SETS      := setup_func_slow hold_func_fast hold_shift_fast hold_capture_fast
+RECORD_SPEF_slow := slow_1p08V_125C.spef
+RECORD_SPEF_fast := fast_1p32V_m40C.spef
+
+# Check, mode and corner from a set's name
+record_check  = $(word 1,$(subst _, ,$*))
+record_mode   = $(word 2,$(subst _, ,$*))
+record_corner = $(word 3,$(subst _, ,$*))
+record_spef   = $(RECORD_RUN)/parasitics/$(RECORD_SPEF_$(record_corner))
+
+$(RECORD_PATHS)/%.tsv:
+	$(call worst_paths,$(RECORD_RUN)/layout/final.def,$(record_spef),$(record_mode),$(record_corner),$(record_check),3,$@)
+
+record-paths:
+	@test -d $(RECORD_RUN)/parasitics || { echo "record-paths: no sign-off extraction in $(RECORD_RUN)"; exit 1; }
+	rm -rf $(RECORD_PATHS)
+	$(MAKE) --no-print-directory -j 4 $(RECORD_SETS:%=$(RECORD_PATHS)/%.tsv)
+	tclsh scripts/path_table.tcl 3 $(RECORD_PATHS)/setup_func_slow.tsv > $(RECORD_PATHS)/setup.txt
+	tclsh scripts/path_table.tcl 3 $(RECORD_PATHS)/hold_func_fast.tsv $(RECORD_PATHS)/hold_shift_fast.tsv \
+	    $(RECORD_PATHS)/hold_capture_fast.tsv > $(RECORD_PATHS)/hold.txt
+	@{ echo "Worst paths of the layout and extraction of the sign-off run in $(RECORD_RUN)."; \
+	  echo "Times are in ns. Depth counts the cells after the startpoint, and cell includes the launch's"; \
+	  echo "clock to output. Skew is the capture less the launch clock latency, with the reconvergence"; \
+	  echo "credit, and a port's latency is that of the register its budget counts from. Library is the"; \
+	  echo "setup or hold time, and ports the input and output delays."; \
+	  echo; echo "Setup, func mode, slow corner (cells slow_1p08V_125C, SRAMs slow_1p08V_125C)"; \
+	  cat $(RECORD_PATHS)/setup.txt; \
+	  echo; echo "Hold, every mode, fast corner (cells fast_1p32V_m40C, SRAMs fast_1p32V_m55C)"; \
+	  cat $(RECORD_PATHS)/hold.txt; \
+	} > $(RECORD_PATHS)/paths.txt
+	@cat $(RECORD_PATHS)/paths.txt
 
 #------------------------------------------------------------------------------
 # Equivalence of the globally placed netlist with the RTL, scan shift off

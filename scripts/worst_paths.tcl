@@ -1,0 +1,189 @@
+#==============================================================================
+# worst_paths.tcl  worst setup or hold paths of one mode and corner
+#==============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set corner   $::env(PATHS_CORNER)
+set check    $::env(PATHS_CHECK)
+set count    $::env(PATHS_COUNT)
+set mode     $::env(SIGNOFF_MODE)
+
+set libs [dict create \
+    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
+    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
+if {![dict exists $libs $corner]} {
+    error "worst_paths: unknown corner $corner"
+}
+if {$check ni {setup hold}} {
+    error "worst_paths: unknown check $check"
+}
+lassign [dict get $libs $corner] cells sram_corner
+
+source [file join [file dirname [info script]] path_table.tcl]
+
+#------------------------------------------------------------------------------
+# Layout, parasitics and constraints
+#------------------------------------------------------------------------------
+
+set srams {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
+read_liberty $platform/lib/$cells.lib
+foreach sram $srams {
+    read_liberty $platform/lib/${sram}_$sram_corner.lib
+}
+
+# A database of the flow, or the DEF that a sign-off run timed
+set layout $::env(PATHS_LAYOUT)
+if {[file extension $layout] eq ".def"} {
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
+    foreach sram $srams {
+        read_lef $platform/lef/$sram.lef
+    }
+    read_def $layout
+} else {
+    read_db $layout
+}
+
+# The port budgets count from the clock arrivals on the extracted wires, so
+# the parasitics are read before the constraints. They are read again after
+# them, since a load that the constraints set is timed wrongly until then.
+read_spef $::env(PATHS_SPEF)
+
+set ::clock_tree_built 1
+read_sdc $::env(PATHS_SDC)
+set_operating_conditions -analysis_type on_chip_variation
+
+read_spef $::env(PATHS_SPEF)
+
+#------------------------------------------------------------------------------
+# Worst path to each endpoint
+#------------------------------------------------------------------------------
+
+set side [expr {$check eq "setup" ? "max" : "min"}]
+set path_options [list -path_delay $side -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+
+set ends [find_timing_paths {*}$path_options]
+with_output_to_variable report { report_checks {*}$path_options -digits 6 }
+
+# The report lists the same paths in the same order. Its labelled lines give
+# the clock side of each.
+set blocks [lrange [split [regsub -all {\nStartpoint: } "\n$report" "\x01"] "\x01"] 1 end]
+if {[llength $blocks] != [llength $ends]} {
+    error "worst_paths: [llength $ends] paths found and [llength $blocks] reported"
+}
+
+proc labelled {text label column} {
+    set number {-?[0-9]+\.[0-9]+}
+    set pattern [format {(?n)^\s*(%s)\s+(%s)\s+[\^v]?\s*%s\s*$} $number $number $label]
+    if {![regexp $pattern $text line delay time]} {
+        return 0.0
+    }
+    expr {$column eq "delay" ? $delay : $time}
+}
+
+# Instance, or port, that the report names for a pin
+proc owner {pin} {
+    if {[$pin is_top_level_port]} {
+        return [get_full_name $pin]
+    }
+    get_full_name [$pin instance]
+}
+
+#------------------------------------------------------------------------------
+# Where the delay goes
+#------------------------------------------------------------------------------
+
+# Recovery and removal checks are left out.
+set roles [expr {$check eq "setup" ? {setup {output setup}} : {hold {output hold}}}]
+
+set rows {}
+foreach end $ends block $blocks {
+    if {[$end check_role] ni $roles} continue
+
+    set start_pin [get_property $end startpoint]
+    set end_pin   [get_property $end endpoint]
+    regexp {^(\S+)} $block line starting
+    regexp {Endpoint: (\S+)} $block line ending
+    if {$starting ne [owner $start_pin] || $ending ne [owner $end_pin]} {
+        error "worst_paths: the report does not follow the path to [get_full_name $end_pin]"
+    }
+
+    set halves [regexp -inline -all {(?s).*?data (?:arrival|required) time} $block]
+    if {[llength $halves] < 2} {
+        error "worst_paths: no arrival and required time for the path to [get_full_name $end_pin]"
+    }
+    lassign $halves launch capture
+
+    set launch_edge    [labelled $launch {clock \S+ \((?:rise|fall) edge\)} time]
+    set launch_latency [labelled $launch {clock network delay \(\w+\)} delay]
+    set input_delay    [labelled $launch {input external delay} delay]
+
+    # A path delay bound stands in place of the capture edge.
+    set capture_edge [labelled $capture {clock \S+ \((?:rise|fall) edge\)} time]
+    if {![regexp {clock \S+ \((?:rise|fall) edge\)} $capture]} {
+        set capture_edge [labelled $capture {(?:max|min)_delay} delay]
+    }
+    set capture_latency [labelled $capture {clock network delay \(\w+\)} delay]
+    set pessimism       [labelled $capture {clock reconvergence pessimism} delay]
+    set uncertainty     [labelled $capture {clock uncertainty} delay]
+    set library         [labelled $capture {library \w+ time} delay]
+    set output_delay    [expr {-[labelled $capture {output external delay} delay]}]
+    if {$check eq "setup"} {
+        set uncertainty [expr {-$uncertainty}]
+        set library     [expr {-$library}]
+    }
+
+    # Each step of the data path into an input pin or an output port is a
+    # wire, each other step a cell.
+    set wire     0.0
+    set depth    0
+    set previous ""
+    foreach point [get_property $end points] {
+        set pin     [get_property $point pin]
+        set arrival [get_property $point arrival]
+        set sink    [expr {[$pin is_top_level_port] ? "output" : "input"}]
+        if {$previous ne ""} {
+            if {[get_property $pin direction] eq $sink} {
+                set wire [expr {$wire + $arrival - $previous}]
+            } else {
+                incr depth
+            }
+        }
+        set previous $arrival
+    }
+    set data  [expr {[get_property $end arrival] - $launch_edge - $launch_latency - $input_delay}]
+    set cell  [expr {$data - $wire}]
+    set skew  [expr {$capture_latency + $pessimism - $launch_latency}]
+    set ports [expr {$input_delay + $output_delay}]
+    set slack [get_property $end slack]
+
+    # The parts must add up to the reported slack.
+    if {$check eq "setup"} {
+        set total [expr {$capture_edge - $launch_edge + $skew - $uncertainty - $library - $data - $ports}]
+    } else {
+        set total [expr {$data + $ports - $skew - $uncertainty - $library}]
+    }
+    if {abs($total - $slack) > 0.0005} {
+        error [format "worst_paths: the parts of the path to %s add up to %.4f ns, its slack is %.4f ns" \
+                   [get_full_name $end_pin] $total $slack]
+    }
+
+    lappend rows [list $mode $slack $depth $cell $wire $skew $uncertainty $library $ports \
+                      [get_full_name $start_pin] [get_full_name $end_pin]]
+}
+if {![llength $rows]} {
+    error "worst_paths: no $check path in mode $mode"
+}
+
+#------------------------------------------------------------------------------
+# Table and rows, worst first
+#------------------------------------------------------------------------------
+
+set rows [lrange [lsort -real -index 1 $rows] 0 [expr {$count - 1}]]
+
+puts "$check, mode $mode, $corner corner ($cells), parasitics [file tail $::env(PATHS_SPEF)]"
+puts [path_table $rows]
+
+if {[info exists ::env(PATHS_ROWS)]} {
+    write_path_rows $::env(PATHS_ROWS) $rows
+}
