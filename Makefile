@@ -34,6 +34,11 @@ ROUTE_CONFIG  := flow/route.mk
 ROUTE_SCRIPTS := flow/grt_post.tcl
 ECO_SCRIPTS   := flow/eco.tcl flow/rc_corners.tcl flow/fill.tcl
 
+# SRAM timing views with the kit's read data load limit, written below
+SRAM_VIEWS := $(foreach sram,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist, \
+                  $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C, \
+                      $(BUILD)/lib/$(sram)_$(corner).lib))
+
 ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(CURDIR)/$(BUILD) \
        PSYNC_BUILD=$(CURDIR)/$(BUILD) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS)
@@ -62,8 +67,8 @@ endef
 $(STAMPS)/synth.hash: FORCE
 	$(call stamp,$(SYNTH_VERSION) $(SYNTH_CMD) $(RTL_FILES),$(RTL_FILES) $(SYNTH_SCRIPT) $(FLOW_SDC) $(SIGNOFF_SDC))
 
-$(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash FORCE
-	$(call stamp,$(PNR_VERSION),$< $(FLOW_CONFIG) $(FLOOR_SCRIPTS))
+$(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash $(SRAM_VIEWS) FORCE
+	$(call stamp,$(PNR_VERSION),$< $(FLOW_CONFIG) $(FLOOR_SCRIPTS) $(SRAM_VIEWS))
 
 $(STAMPS)/place.hash: $(STAMPS)/floorplan.hash FORCE
 	$(call stamp,$(PNR_VERSION),$< $(PLACE_SCRIPTS))
@@ -91,6 +96,17 @@ $(BUILD)/synth/psync.v: $(STAMPS)/synth.hash
 	$(SYNTH_CMD) $(CURDIR)/$(@D) $(CURDIR)/$(FLOW_SDC) $(RTL_FILES) > $(@D)/synth.log 2>&1 \
 	    || { tail -n 30 $(@D)/synth.log; exit 1; }
 	grep -h "^cells\|^registers\|^area\|slack" $(@D)/results.txt
+
+#------------------------------------------------------------------------------
+# SRAM timing views with the kit's read data load limit
+#------------------------------------------------------------------------------
+
+$(BUILD)/lib/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
+	mkdir -p $(@D)
+	sed 's/\(max_capacitance *: *\)"6\.4e-14"/\10.064/' $< > $@.new
+	grep -q "max_capacitance *: *0.064" $@.new
+	! grep -q '"6.4e-14"' $@.new
+	mv $@.new $@
 
 #------------------------------------------------------------------------------
 # Floorplan: scan flops, SRAMs, pins and power grid

@@ -25,12 +25,17 @@ SRAM_512  = RM_IHPSG13_1P_512x64_c2_bm_bist
 SRAM_1024 = RM_IHPSG13_1P_1024x64_c2_bm_bist
 SRAMS     = $(SRAM_512) $(SRAM_1024)
 
+# The SRAM views state the read data load limit as 6.4e-14 in a library of
+# 1 pF units, which the timer reads as zero. The flow reads copies that give
+# the kit's own 0.064 pF, written by the Makefile into the build folder.
+SRAM_VIEWS = $(PSYNC_BUILD)/lib
+
 export ADDITIONAL_LEFS      = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
 export ADDITIONAL_GDS       = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/gds/$(sram).gds)
-export ADDITIONAL_LIBS      = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS      = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/$(sram)_typ_1p20V_25C.lib)
 export ADDITIONAL_TYP_LIBS  = $(ADDITIONAL_LIBS)
-export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
-export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/$(sram)_fast_1p32V_m55C.lib)
 
 export CORNERS = slow fast
 
