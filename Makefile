@@ -348,7 +348,7 @@ PROJECT_CHECKS ?= check-floorplan check-scan check-xprop check-clock
 
 # Every stage to GDS, the whole sign-off run, then the project's checks. The
 # checks run even where sign-off fails, and the target fails if either does.
-signoff: $(GDS)/psync.gds
+signoff: $(GDS)/psync.gds handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT); verdict=$$?; \
 	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS); checks=$$?; \
 	test $$verdict -eq 0 && test $$checks -eq 0
@@ -532,15 +532,29 @@ ci:
 	$(MAKE) --no-print-directory early
 
 #==============================================================================
-# Hand-off views: abstract, netlist, constraints, timing models, parasitics
+# Hand-off views: GDS, abstract, netlist, constraints, timing models, parasitics
 #==============================================================================
 
 HANDOFF       := build/handoff
 HANDOFF_ODB   := $(RESULTS)/6_final.odb
 HANDOFF_SPEF  := $(RESULTS)/6_final.spef
-HANDOFF_FILES := psync.lef psync.v psync.sdc psync_slow.lib psync_fast.lib psync.spef
+HANDOFF_RC    := $(HANDOFF)/logs/parasitics
+HANDOFF_GDS   := $(GDS)/psync.gds
+HANDOFF_MODES := func shift capture
+HANDOFF_FILES := psync.gds psync.lef psync.v $(HANDOFF_MODES:%=psync_%.sdc) psync_slow.lib psync_fast.lib \
+                 psync.spef
 
-.PHONY: handoff
+# Sessions of the layout tool, as name:view:mode:corner
+HANDOFF_SESSIONS := layout:layout:func:slow $(foreach mode,$(HANDOFF_MODES),$(mode):constraints:$(mode):slow) \
+                    slow:model:func:slow fast:model:func:fast
+
+.PHONY: handoff release-views check-views check-views-selftest
+
+# Sign-off compares the committed views with a fresh build, which must follow
+# the GDS under make -j too.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+handoff: | $(HANDOFF_GDS)
+endif
 
 # Each timing model is written in a session of its own with only that
 # corner's Liberty loaded. With both loaded, the fast model takes the slow
@@ -548,20 +562,104 @@ HANDOFF_FILES := psync.lef psync.v psync.sdc psync_slow.lib psync_fast.lib psync
 # The models' constraints leave out set_driving_cell, which the model would
 # otherwise count into every arc from the clock port.
 handoff:
-	@test -f $(HANDOFF_ODB) || { echo "handoff: no final database $(HANDOFF_ODB), run make final"; exit 1; }
-	@test -s $(HANDOFF_SPEF) || { echo "handoff: no final extraction $(HANDOFF_SPEF), run make final"; exit 1; }
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs
-	sed '/^[[:space:]]*set_driving_cell/d' $(SIGNOFF_SDC) > $(HANDOFF)/logs/psync_model.sdc
-	@for view in layout slow fast; do \
-	    if [ $$view = layout ]; then sdc=$(SIGNOFF_SDC); else sdc=$(HANDOFF)/logs/psync_model.sdc; fi; \
-	    echo "handoff: $$view views"; \
-	    HANDOFF_VIEW=$$view HANDOFF_DIR=$(HANDOFF) HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_SPEF) \
-	    HANDOFF_SDC=$$sdc SIGNOFF_MODE=func \
-	        $(PNR_CMD) scripts/write_views.tcl > $(HANDOFF)/logs/$$view.log 2>&1 \
-	        || { tail -n 20 $(HANDOFF)/logs/$$view.log; exit 1; }; \
+	@for file in $(HANDOFF_ODB) $(HANDOFF_GDS); do \
+	    test -s $$file || { echo "handoff: no $$file, run make final"; exit 1; }; \
 	done
-	cp $(HANDOFF_SPEF) $(HANDOFF)/psync.spef
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs
+	cp $(HANDOFF_GDS) $(HANDOFF)/psync.gds
+	PARASITICS_ODB=$(HANDOFF_ODB) PARASITICS_PREFIX=$(HANDOFF_RC) \
+	    $(PNR_CMD) scripts/write_parasitics.tcl > $(HANDOFF)/logs/parasitics.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF)/logs/parasitics.log; exit 1; }
+	sed '/^[[:space:]]*set_driving_cell/d' $(SIGNOFF_SDC) > $(HANDOFF)/logs/psync_model.sdc
+	@for session in $(HANDOFF_SESSIONS); do \
+	    set -- $$(echo $$session | tr : ' '); name=$$1; view=$$2; mode=$$3; corner=$$4; \
+	    if [ $$view = model ]; then sdc=$(HANDOFF)/logs/psync_model.sdc; else sdc=$(SIGNOFF_SDC); fi; \
+	    echo "handoff: $$name"; \
+	    HANDOFF_VIEW=$$view SIGNOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_SDC=$$sdc \
+	    HANDOFF_DIR=$(HANDOFF) HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_RC)_$$corner.spef \
+	        $(PNR_CMD) scripts/write_views.tcl > $(HANDOFF)/logs/$$name.log 2>&1 \
+	        || { tail -n 20 $(HANDOFF)/logs/$$name.log; exit 1; }; \
+	done
+	{ echo "// RC corner: nominal, the one rule set of the platform's rcx_patterns.rules, with the cut"; \
+	  echo "// resistances of the technology LEF. Sign-off's maximum and minimum RC corners scale its"; \
+	  echo "// capacitance by 1.12 (slow) and 0.88 (fast)."; \
+	  cat $(HANDOFF_RC).spef; } > $(HANDOFF)/psync.spef
 	@for file in $(HANDOFF_FILES); do \
 	    test -s $(HANDOFF)/$$file || { echo "handoff: $(HANDOFF)/$$file is missing or empty"; exit 1; }; \
 	done
 	@cd $(HANDOFF) && ls -l $(HANDOFF_FILES)
+
+#------------------------------------------------------------------------------
+# Committed copies of the views that sign-off compares with each build
+#------------------------------------------------------------------------------
+
+RELEASE       := release
+RELEASE_FILES := psync.lef psync_slow.lib psync_fast.lib
+
+release-views:
+	@for file in $(RELEASE_FILES); do \
+	    test -s $(HANDOFF)/$$file || { echo "release-views: no $(HANDOFF)/$$file, run make handoff"; exit 1; }; \
+	done
+	mkdir -p $(RELEASE)
+	cp $(addprefix $(HANDOFF)/,$(RELEASE_FILES)) $(RELEASE)/
+
+#------------------------------------------------------------------------------
+# Read-back of the views: abstract against the database, models in a top
+#------------------------------------------------------------------------------
+
+VIEWS       ?= $(HANDOFF)
+VIEWS_CHECK ?= $(CHECKS)/views
+
+PROJECT_CHECKS += check-views
+
+# Each model sits in an empty top with the abstract and is timed against the
+# port budgets of the functional mode. The block alone is timed on its final
+# layout and extraction, one corner a session, and every port must agree.
+check-views:
+	@for file in $(VIEWS)/psync.lef $(VIEWS)/psync_slow.lib $(VIEWS)/psync_fast.lib $(HANDOFF_ODB) \
+	        $(HANDOFF_RC)_slow.spef $(HANDOFF_RC)_fast.spef; do \
+	    test -s $$file || { echo "check-views: no $$file"; exit 1; }; \
+	done
+	@test ! $(HANDOFF_ODB) -nt $(VIEWS)/psync.lef || { echo "check-views: $(VIEWS) is older than the final layout"; exit 1; }
+	rm -rf $(VIEWS_CHECK) && mkdir -p $(VIEWS_CHECK)
+	MODELS="$(VIEWS)/psync_slow.lib $(VIEWS)/psync_fast.lib" MODELS_REPORT=$(VIEWS_CHECK)/opensta.txt \
+	    sta -no_splash -exit scripts/read_models.tcl > $(VIEWS_CHECK)/opensta.log 2>&1 \
+	    || { tail -n 20 $(VIEWS_CHECK)/opensta.log; exit 1; }
+	@for corner in slow fast; do \
+	    yosys -q -l $(VIEWS_CHECK)/synthesis_$$corner.log -p "read_liberty -lib $(VIEWS)/psync_$$corner.lib; \
+	        select -assert-mod-count 1 =psync; write_verilog -blackboxes $(VIEWS_CHECK)/synthesis_$$corner.v" \
+	        > /dev/null 2>&1 || { tail -n 20 $(VIEWS_CHECK)/synthesis_$$corner.log; exit 1; }; \
+	done
+	-VIEWS_ODB=$(HANDOFF_ODB) VIEWS_LEF=$(VIEWS)/psync.lef \
+	    $(PNR_CMD) scripts/check_abstract.tcl > $(VIEWS_CHECK)/abstract.log 2>&1
+	@for corner in slow fast; do \
+	    for side in block model; do \
+	        VIEWS_SIDE=$$side VIEWS_CORNER=$$corner VIEWS_REPORT=$(VIEWS_CHECK)/$${side}_$$corner.txt \
+	        VIEWS_ODB=$(HANDOFF_ODB) VIEWS_SPEF=$(HANDOFF_RC)_$$corner.spef VIEWS_SDC=$(SIGNOFF_SDC) \
+	        VIEWS_WORK=$(VIEWS_CHECK) \
+	        VIEWS_LEF=$(VIEWS)/psync.lef VIEWS_LIB=$(VIEWS)/psync_$$corner.lib \
+	            $(PNR_CMD) scripts/check_views_timing.tcl > $(VIEWS_CHECK)/$${side}_$$corner.log 2>&1 \
+	            || { tail -n 20 $(VIEWS_CHECK)/$${side}_$$corner.log; exit 1; }; \
+	    done; \
+	done
+	@grep -E '^(PASS|FAIL|pins|ABSTRACT)|[Ee]rror' $(VIEWS_CHECK)/abstract.log; \
+	tclsh scripts/compare_views.tcl $(VIEWS_CHECK) > $(VIEWS_CHECK)/compare.txt 2>&1; status=$$?; \
+	cat $(VIEWS_CHECK)/compare.txt; grep -q "^ABSTRACT PASS" $(VIEWS_CHECK)/abstract.log && test $$status -eq 0
+
+# The check must fail on a slow model without the arcs of req_valid, and on
+# an abstract without the pin est_tlast.
+check-views-selftest:
+	rm -rf $(CHECKS)/views-selftest
+	for defect in arc pin; do \
+	    mkdir -p $(CHECKS)/views-selftest/$$defect && cp $(addprefix $(VIEWS)/,$(RELEASE_FILES)) $(CHECKS)/views-selftest/$$defect/; \
+	done
+	tclsh scripts/break_views.tcl arc req_valid $(CHECKS)/views-selftest/arc/psync_slow.lib
+	tclsh scripts/break_views.tcl pin est_tlast $(CHECKS)/views-selftest/pin/psync.lef
+	for defect in arc pin; do \
+	    ! $(MAKE) --no-print-directory check-views VIEWS=$(CHECKS)/views-selftest/$$defect \
+	        VIEWS_CHECK=$(CHECKS)/views-selftest/$$defect/check > $(CHECKS)/views-selftest/$$defect.log 2>&1 || exit 1; \
+	done
+	grep "^FAIL  req_valid at slow: no input setup arc in the model" $(CHECKS)/views-selftest/arc.log
+	grep "^FAIL  pin names .*missing {est_tlast}" $(CHECKS)/views-selftest/pin.log
+	grep "^FAIL  est_tlast at slow: missing from the views" $(CHECKS)/views-selftest/pin.log
+	@echo "check-views-selftest: the check failed on both bad views, as it must"

@@ -24,18 +24,18 @@ proc lef_cut_resistances {lef} {
     return $found
 }
 
-# Extracts the routes into PREFIX.spef and reads one copy a corner, each
+# Extracts the routes into PREFIX.spef and writes one copy a corner, each
 # with its capacitance scale, as PREFIX_CORNER.spef.
-proc extract_rc_corners {prefix corners {rules ""} {lef ""}} {
+proc write_rc_corners {prefix corners {rules ""} {lef ""}} {
     if {$lef eq ""} {
         set lef $::env(TECH_LEF)
+    }
+    if {$rules eq ""} {
+        set rules $::env(RCX_RULES)
     }
     set tech [ord::get_db_tech]
     dict for {name ohms} [lef_cut_resistances $lef] {
         [$tech findLayer $name] setResistance $ohms
-    }
-    if {$rules eq ""} {
-        set rules $::env(RCX_RULES)
     }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rules
@@ -52,6 +52,13 @@ proc extract_rc_corners {prefix corners {rules ""} {lef ""}} {
         set file [open ${prefix}_$corner.spef w]
         puts -nonewline $file [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
         close $file
+    }
+}
+
+# The same, with each copy read for its corner
+proc extract_rc_corners {prefix corners {rules ""} {lef ""}} {
+    write_rc_corners $prefix $corners $rules $lef
+    foreach corner $corners {
         if {[llength $corners] > 1} {
             read_spef -corner $corner ${prefix}_$corner.spef
         } else {

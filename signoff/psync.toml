@@ -184,3 +184,21 @@ command = "make check-clock"
 says    = "FAIL  SRAM lead"
 needs   = ["build/flow/results/ihp-sg13g2/psync/base/6_final.odb",
            "build/flow/results/ihp-sg13g2/psync/base/6_final.spef"]
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# make signoff writes the views from the final layout before the run, and the
+# copies in release/ must equal them.
+[[rebuilt]]
+committed = "release/psync.lef"
+built     = "build/handoff/psync.lef"
+
+[[rebuilt]]
+committed = "release/psync_slow.lib"
+built     = "build/handoff/psync_slow.lib"
+
+[[rebuilt]]
+committed = "release/psync_fast.lib"
+built     = "build/handoff/psync_fast.lib"
