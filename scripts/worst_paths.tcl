@@ -65,11 +65,18 @@ set path_options [list -path_delay $side -group_path_count $count -endpoint_path
 set ends [find_timing_paths {*}$path_options]
 with_output_to_variable report { report_checks {*}$path_options -digits 6 }
 
-# The report lists the same paths in the same order. Its labelled lines give
+# The report holds the same paths, though not always in the same order when
+# slacks tie, so each is found by its start and end. Its labelled lines give
 # the clock side of each.
 set blocks [lrange [split [regsub -all {\nStartpoint: } "\n$report" "\x01"] "\x01"] 1 end]
 if {[llength $blocks] != [llength $ends]} {
     error "worst_paths: [llength $ends] paths found and [llength $blocks] reported"
+}
+set reported [dict create]
+foreach block $blocks {
+    regexp {^(\S+)} $block line starting
+    regexp {Endpoint: (\S+)} $block line ending
+    dict lappend reported [list $starting $ending] $block
 }
 
 proc labelled {text label column} {
@@ -97,16 +104,24 @@ proc owner {pin} {
 set roles [expr {$check eq "setup" ? {setup {output setup}} : {hold {output hold}}}]
 
 set rows {}
-foreach end $ends block $blocks {
+foreach end $ends {
     if {[$end check_role] ni $roles} continue
 
     set start_pin [get_property $end startpoint]
     set end_pin   [get_property $end endpoint]
-    regexp {^(\S+)} $block line starting
-    regexp {Endpoint: (\S+)} $block line ending
-    if {$starting ne [owner $start_pin] || $ending ne [owner $end_pin]} {
-        error "worst_paths: the report does not follow the path to [get_full_name $end_pin]"
+    # A bound to an inner pin is reported under the pin's name.
+    set found {}
+    foreach ending [list [owner $end_pin] [get_full_name $end_pin]] {
+        set key [list [owner $start_pin] $ending]
+        if {[dict exists $reported $key]} {
+            lappend found {*}[dict get $reported $key]
+        }
     }
+    set found [lsearch -all -inline -not -regexp $found {\((recovery|removal) check}]
+    if {[llength $found] != 1} {
+        error "worst_paths: [llength $found] reported paths match the path to [get_full_name $end_pin]"
+    }
+    set block [lindex $found 0]
 
     set halves [regexp -inline -all {(?s).*?data (?:arrival|required) time} $block]
     if {[llength $halves] < 2} {
