@@ -32,18 +32,20 @@ CTS_CONFIG    := flow/cts.mk
 CTS_SCRIPTS   := flow/cts_pre.tcl flow/cts_trunk.tcl flow/cts_post.tcl
 ROUTE_CONFIG  := flow/route.mk
 ROUTE_SCRIPTS := flow/grt_post.tcl
-ECO_SCRIPTS   := flow/eco.tcl flow/rc_corners.tcl flow/fill.tcl
+ECO_SCRIPTS   := flow/eco.tcl flow/rc_corners.tcl flow/extract_routes.tcl flow/fill.tcl
 
 # SRAM timing views with the kit's read data load limit, written below
 SRAM_VIEWS := $(foreach sram,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist, \
                   $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C, \
                       $(BUILD)/lib/$(sram)_$(corner).lib))
+export PSYNC_SRAM_VIEWS := $(CURDIR)/$(BUILD)/lib
 
 ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(CURDIR)/$(BUILD) \
        PSYNC_BUILD=$(CURDIR)/$(BUILD) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS)
 
 CHECK_CMD      = openroad -exit -no_splash scripts/check_floorplan.tcl
+EXTRACT_CMD    = openroad -exit -no_splash flow/extract_routes.tcl
 PICTURE_CMD    = openroad -exit -no_splash
 STREAM_VERSION := $(shell klayout -v 2>/dev/null)
 
@@ -108,6 +110,10 @@ $(BUILD)/lib/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	! grep -q '"6.4e-14"' $@.new
 	mv $@.new $@
 
+# Timing scripts outside the flow read the same views.
+place-timing timing check-flow check-flow-selftest check-clock check-clock-selftest handoff check-views \
+worst-paths record-paths: | $(SRAM_VIEWS)
+
 #------------------------------------------------------------------------------
 # Floorplan: scan flops, SRAMs, pins and power grid
 #------------------------------------------------------------------------------
@@ -167,12 +173,22 @@ $(DEFS)/5_2_route.def: $(STAMPS)/route.hash | $(DEFS)/4_cts.def
 eco: $(DEFS)/5_route.def
 
 $(DEFS)/5_route.def: $(STAMPS)/eco.hash | $(DEFS)/5_2_route.def
-	rm -rf $(RESULTS)/5_2_eco.odb $(RESULTS)/eco $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(DEFS)/5_route.def \
-	    $(REPORTS)/5_2_eco*
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	rm -rf $(RESULTS)/5_2_eco.odb $(RESULTS)/eco $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(DEFS)/5_2_eco.def \
+	    $(DEFS)/5_route.def $(REPORTS)/5_2_eco*
+	mkdir -p $(RESULTS)/eco
+	$(call extract_routes,$(DEFS)/5_2_route.def,$(RESULTS)/eco/before)
+	ECO_STEP=repair $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	STAGE_ODB=$(RESULTS)/5_2_eco.odb STAGE_DEF=$(DEFS)/5_2_eco.def $(PNR_CMD) scripts/write_def.tcl
+	$(call extract_routes,$(DEFS)/5_2_eco.def,$(RESULTS)/eco/after)
+	ECO_STEP=report $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_report
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fill.tcl RUN_LOG_NAME_STEM=5_3_fillcell
 	$(ORFS) do-5_route do-5_route.sdc
 	STAGE_ODB=$(RESULTS)/5_route.odb STAGE_DEF=$@ $(PNR_CMD) scripts/write_def.tcl
+
+# $(call extract_routes,DEF,PREFIX): PREFIX.spef and one copy a corner
+define extract_routes
+	EXTRACT_DEF=$(1) EXTRACT_PREFIX=$(2) $(EXTRACT_CMD) > $(2).log 2>&1 || { tail -n 20 $(2).log; exit 1; }
+endef
 
 #------------------------------------------------------------------------------
 # Final database, extraction and GDS
@@ -234,25 +250,29 @@ PATHS_COUNT  ?= 10
 
 .PHONY: worst-paths record-paths
 
-# $(call worst_paths,LAYOUT,SPEF,MODE,CORNER,CHECK,COUNT,ROWS)
+# $(call worst_paths,LAYOUT,SPEF,MODE,CORNER,CHECK,COUNT,ROWS,TIMER)
 define worst_paths
 	@test -f $(1) || { echo "worst-paths: no layout $(1)"; exit 1; }
 	@test -s $(2) || { echo "worst-paths: no parasitics $(2)"; exit 1; }
 	@mkdir -p $(dir $(7))
 	PATHS_LAYOUT=$(1) PATHS_SPEF=$(2) PATHS_SDC=$(SIGNOFF_SDC) SIGNOFF_MODE=$(3) PATHS_CORNER=$(4) \
-	    PATHS_CHECK=$(5) PATHS_COUNT=$(6) PATHS_ROWS=$(7) $(PNR_CMD) scripts/worst_paths.tcl \
+	    PATHS_CHECK=$(5) PATHS_COUNT=$(6) PATHS_ROWS=$(7) $(8) scripts/worst_paths.tcl \
 	    > $(7:.tsv=.log) 2>&1 || { tail -n 20 $(7:.tsv=.log); exit 1; }
 endef
 
 # One mode, corner and check, on the flow's extraction unless PATHS_SPEF
 # names another one of the same corner
 worst-paths:
-	$(call worst_paths,$(PATHS_LAYOUT),$(PATHS_SPEF),$(PATHS_MODE),$(PATHS_CORNER),$(PATHS_CHECK),$(PATHS_COUNT),$(PATHS)/$(PATHS_CHECK)_$(PATHS_MODE)_$(PATHS_CORNER).tsv)
+	$(call worst_paths,$(PATHS_LAYOUT),$(PATHS_SPEF),$(PATHS_MODE),$(PATHS_CORNER),$(PATHS_CHECK),$(PATHS_COUNT),$(PATHS)/$(PATHS_CHECK)_$(PATHS_MODE)_$(PATHS_CORNER).tsv,$(PNR_CMD))
 	@sed -n '/^$(PATHS_CHECK), mode/,$$p' $(PATHS)/$(PATHS_CHECK)_$(PATHS_MODE)_$(PATHS_CORNER).log
 
 # Setup in the functional mode at the slow corner and hold in every mode at
 # the fast corner, on the layout and extraction of a sign-off run. The run's
 # own DEF is timed, because the flow's database may have been rebuilt since.
+# The layout tool's timer gives the SRAM read data a slower slew than
+# sign-off's (0.170 against 0.125 ns on bank 3 in run R07), which takes up to
+# 16 ps from a read path's slack, so the excerpt is no copy of sign-off's
+# figures.
 RECORD_RUN       ?= $(SIGNOFF_OUT)
 RECORD_PATHS     := $(PATHS)/record
 RECORD_SETS      := setup_func_slow hold_func_fast hold_shift_fast hold_capture_fast
@@ -266,7 +286,7 @@ record_corner = $(word 3,$(subst _, ,$*))
 record_spef   = $(RECORD_RUN)/parasitics/$(RECORD_SPEF_$(record_corner))
 
 $(RECORD_PATHS)/%.tsv:
-	$(call worst_paths,$(RECORD_RUN)/layout/final.def,$(record_spef),$(record_mode),$(record_corner),$(record_check),3,$@)
+	$(call worst_paths,$(RECORD_RUN)/layout/final.def,$(record_spef),$(record_mode),$(record_corner),$(record_check),3,$@,$(PNR_CMD))
 
 record-paths:
 	@test -d $(RECORD_RUN)/parasitics || { echo "record-paths: no sign-off extraction in $(RECORD_RUN)"; exit 1; }
@@ -322,15 +342,15 @@ place-timing: $(DEFS)/3_place.def
 # placed and clock tree stages on estimated wires, global routing on its
 # routes, the routed and final layouts extracted at the sign-off RC corners
 TIMING_STAGES = place:3_place:0:placement cts:4_cts:1:placement grt:5_1_grt:1:global_routing \
-                route:5_2_route:1:extracted final:6_final:1:extracted
+                route:5_2_route:1:extracted:eco/before final:6_final:1:extracted:eco/after
 
 timing: $(DEFS)/6_final.def
 	mkdir -p $(TIMING)
 	@for entry in $(TIMING_STAGES); do \
-	    set -- $$(echo $$entry | tr : ' '); stage=$$1; database=$$2; tree=$$3; parasitics=$$4; \
+	    set -- $$(echo $$entry | tr : ' '); stage=$$1; database=$$2; tree=$$3; parasitics=$$4; spef=$$5; \
 	    for corner in slow fast; do \
 	        STAGE_ODB=$(RESULTS)/$$database.odb STAGE_SDC=$(FLOW_SDC) STAGE_TREE=$$tree \
-	        STAGE_PARASITICS=$$parasitics STAGE_SPEF=$(TIMING)/$${stage}_$$corner TIMING_CORNER=$$corner \
+	        STAGE_PARASITICS=$$parasitics STAGE_SPEF=$(RESULTS)/$$spef TIMING_CORNER=$$corner \
 	            $(PNR_CMD) scripts/report_timing.tcl > $(TIMING)/$${stage}_$$corner.txt 2>&1 || exit 1; \
 	        printf '%-6s %-5s' $$stage $$corner; \
 	        grep -A4 "^corner" $(TIMING)/$${stage}_$$corner.txt | grep -v corner | tr '\n' ' '; echo; \
@@ -567,9 +587,7 @@ handoff:
 	done
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs
 	cp $(HANDOFF_GDS) $(HANDOFF)/psync.gds
-	PARASITICS_ODB=$(HANDOFF_ODB) PARASITICS_PREFIX=$(HANDOFF_RC) \
-	    $(PNR_CMD) scripts/write_parasitics.tcl > $(HANDOFF)/logs/parasitics.log 2>&1 \
-	    || { tail -n 20 $(HANDOFF)/logs/parasitics.log; exit 1; }
+	$(call extract_routes,$(DEFS)/6_final.def,$(HANDOFF_RC))
 	sed '/^[[:space:]]*set_driving_cell/d' $(SIGNOFF_SDC) > $(HANDOFF)/logs/psync_model.sdc
 	@for session in $(HANDOFF_SESSIONS); do \
 	    set -- $$(echo $$session | tr : ' '); name=$$1; view=$$2; mode=$$3; corner=$$4; \

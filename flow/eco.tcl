@@ -3,7 +3,14 @@
 #==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+
+# The repair step works on the detailed routes, and the report step times its
+# result once that has been extracted again.
+set step $::env(ECO_STEP)
+if {$step ni {repair report}} {
+    error "eco: unknown step $step"
+}
+load_design [expr {$step eq "repair" ? "5_2_route.odb" : "5_2_eco.odb"}] 5_1_grt.sdc
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
@@ -19,12 +26,8 @@ source $::env(FASTROUTE_TCL)
 # Parasitics of the routes at the sign-off RC corners
 #------------------------------------------------------------------------------
 
+# The routes were extracted outside this session (extract_routes.tcl).
 source $::env(PSYNC_RC_CORNERS)
-
-proc extract_routes {tag} {
-    global eco
-    extract_rc_corners $eco/$tag {slow fast}
-}
 
 #------------------------------------------------------------------------------
 # Timing summary
@@ -62,7 +65,13 @@ proc summary {tag} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-extract_routes before
+if {$step eq "report"} {
+    read_rc_corners $eco/after {slow fast}
+    summary after
+    exit
+}
+
+read_rc_corners $eco/before {slow fast}
 summary before
 
 #------------------------------------------------------------------------------
@@ -187,8 +196,5 @@ check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_antennas.log
 #------------------------------------------------------------------------------
 # Result
 #------------------------------------------------------------------------------
-
-extract_routes after
-summary after
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb

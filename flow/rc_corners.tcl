@@ -1,5 +1,5 @@
 #==============================================================================
-# rc_corners.tcl  extraction of the routes at the sign-off RC corners
+# rc_corners.tcl  parasitics of the routes at the sign-off RC corners
 #==============================================================================
 
 # The platform's wire settings lower the cut resistances to 2 ohms, and the
@@ -24,15 +24,9 @@ proc lef_cut_resistances {lef} {
     return $found
 }
 
-# Extracts the routes into PREFIX.spef and writes one copy a corner, each
-# with its capacitance scale, as PREFIX_CORNER.spef.
-proc write_rc_corners {prefix corners {rules ""} {lef ""}} {
-    if {$lef eq ""} {
-        set lef $::env(TECH_LEF)
-    }
-    if {$rules eq ""} {
-        set rules $::env(RCX_RULES)
-    }
+# Extracts the loaded routes into PREFIX.spef and writes one copy a corner,
+# each with its capacitance scale, as PREFIX_CORNER.spef.
+proc write_rc_corners {prefix corners rules lef} {
     set tech [ord::get_db_tech]
     dict for {name ohms} [lef_cut_resistances $lef] {
         [$tech findLayer $name] setResistance $ohms
@@ -55,10 +49,12 @@ proc write_rc_corners {prefix corners {rules ""} {lef ""}} {
     }
 }
 
-# The same, with each copy read for its corner
-proc extract_rc_corners {prefix corners {rules ""} {lef ""}} {
-    write_rc_corners $prefix $corners $rules $lef
+# Reads the copies of PREFIX, each for its corner where several are loaded
+proc read_rc_corners {prefix corners} {
     foreach corner $corners {
+        if {![file exists ${prefix}_$corner.spef]} {
+            error "rc_corners: no parasitics ${prefix}_$corner.spef"
+        }
         if {[llength $corners] > 1} {
             read_spef -corner $corner ${prefix}_$corner.spef
         } else {

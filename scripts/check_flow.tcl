@@ -25,7 +25,7 @@ if {![info exists ::env(CHECK_ODB)] || ![file readable $::env(CHECK_ODB)]} {
 
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist} {
-    read_liberty $platform/lib/${sram}_slow_1p08V_125C.lib
+    read_liberty $::env(PSYNC_SRAM_VIEWS)/${sram}_slow_1p08V_125C.lib
 }
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]

@@ -24,7 +24,7 @@ set ::SIGNOFF_MODE func
 if {$side eq "block"} {
     read_liberty $platform/lib/$cells.lib
     foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist} {
-        read_liberty $platform/lib/${sram}_$sram_corner.lib
+        read_liberty $::env(PSYNC_SRAM_VIEWS)/${sram}_$sram_corner.lib
     }
     read_db   $::env(VIEWS_ODB)
     read_spef $::env(VIEWS_SPEF)

@@ -26,7 +26,7 @@ proc result {item ok detail} {
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist} {
-    read_liberty $platform/lib/${sram}_slow_1p08V_125C.lib
+    read_liberty $::env(PSYNC_SRAM_VIEWS)/${sram}_slow_1p08V_125C.lib
 }
 
 read_db $::env(CLOCK_ODB)

@@ -11,7 +11,7 @@ lassign [dict get $libs $corner] cells sram_corner
 
 read_liberty $platform/lib/$cells.lib
 foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist} {
-    read_liberty $platform/lib/${sram}_$sram_corner.lib
+    read_liberty $::env(PSYNC_SRAM_VIEWS)/${sram}_$sram_corner.lib
 }
 
 read_db  $::env(STAGE_ODB)
@@ -28,7 +28,7 @@ switch $parasitics {
     global_routing { estimate_parasitics -global_routing }
     extracted      {
         source flow/rc_corners.tcl
-        extract_rc_corners $::env(STAGE_SPEF) $corner $platform/rcx_patterns.rules $platform/lef/sg13g2_tech.lef
+        read_rc_corners $::env(STAGE_SPEF) $corner
     }
     default        { error "report_timing: unknown parasitics $parasitics" }
 }

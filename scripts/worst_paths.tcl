@@ -28,7 +28,7 @@ source [file join [file dirname [info script]] path_table.tcl]
 set srams {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
 read_liberty $platform/lib/$cells.lib
 foreach sram $srams {
-    read_liberty $platform/lib/${sram}_$sram_corner.lib
+    read_liberty $::env(PSYNC_SRAM_VIEWS)/${sram}_$sram_corner.lib
 }
 
 # A database of the flow, or the DEF that a sign-off run timed
@@ -62,8 +62,12 @@ read_spef $::env(PATHS_SPEF)
 set side [expr {$check eq "setup" ? "max" : "min"}]
 set path_options [list -path_delay $side -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
 
+# A later search frees the path ends of an earlier one, so the report comes
+# first.
+sta::redirect_string_begin
+report_checks {*}$path_options -digits 6
+set report [sta::redirect_string_end]
 set ends [find_timing_paths {*}$path_options]
-with_output_to_variable report { report_checks {*}$path_options -digits 6 }
 
 # The report holds the same paths, though not always in the same order when
 # slacks tie, so each is found by its start and end. Its labelled lines give
@@ -118,6 +122,16 @@ foreach end $ends {
         }
     }
     set found [lsearch -all -inline -not -regexp $found {\((recovery|removal) check}]
+
+    # Paths from one start to one end in two groups differ in slack.
+    if {[llength $found] > 1} {
+        set slack [get_property $end slack]
+        set found [lmap block $found {
+            if {![regexp {(-?[0-9.]+)\s+slack} $block - shown] || abs($shown - $slack) > 0.0005} continue
+            set block
+        }]
+        set found [lrange $found 0 0]
+    }
     if {[llength $found] != 1} {
         error "worst_paths: [llength $found] reported paths match the path to [get_full_name $end_pin]"
     }
@@ -166,7 +180,7 @@ foreach end $ends {
         }
         set previous $arrival
     }
-    set data  [expr {[get_property $end arrival] - $launch_edge - $launch_latency - $input_delay}]
+    set data  [expr {$previous - $launch_edge - $launch_latency - $input_delay}]
     set cell  [expr {$data - $wire}]
     set skew  [expr {$capture_latency + $pessimism - $launch_latency}]
     set ports [expr {$input_delay + $output_delay}]

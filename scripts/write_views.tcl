@@ -23,7 +23,7 @@ lassign [dict get $libs $corner] cells sram_corner
 
 read_liberty $platform/lib/$cells.lib
 foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist} {
-    read_liberty $platform/lib/${sram}_$sram_corner.lib
+    read_liberty $::env(PSYNC_SRAM_VIEWS)/${sram}_$sram_corner.lib
 }
 
 read_db   $::env(HANDOFF_ODB)
