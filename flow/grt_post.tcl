@@ -17,34 +17,47 @@ if {$markers ne "NULL"} {
 #------------------------------------------------------------------------------
 
 # Timing repair takes out port buffers that do not pay for themselves, and
-# sign-off wants a buffer between every switching port and the logic. Ports
-# left bare get one back here, after the last repair.
+# sign-off wants a buffer between every switching port and the logic. A port
+# whose first cell stands far from its pin also shows the chip the whole
+# wire as pin capacitance, which a timing model holds only as a lumped load.
+# Such ports get a buffer at the pin, kept from later repairs.
+set pin_reach 50.0
 global_route -start_incremental
 
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    set bare 0
-    foreach iterm [$net getITerms] {
-        if {![regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
-            set bare 1
-        }
-    }
-    if {!$bare} continue
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![llength [$net getITerms]]} continue
+    if {[$bterm getName] in {core_clk ring_clk}} continue
 
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
                        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set bare 0
+    set nearest 1e9
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {$master eq "sg13g2_antennanp"} continue
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+            set bare 1
+        }
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x / double($dbu) - [lindex $location 0]) + abs($y / double($dbu) - [lindex $location 1])}]
+        set nearest [expr {min($nearest, $distance)}]
+    }
+    if {!$bare && $nearest <= $pin_reach} continue
+
     set name [$bterm getName]
     set base [string map {[ _ ] ""} $name]_port
     if {[$bterm getIoType] eq "INPUT"} {
-        insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -location $location \
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location $location \
             -buffer_name $base -net_name $base
     } else {
-        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list $name] -location $location \
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $name] -location $location \
             -buffer_name $base -net_name $base
     }
-    puts "grt_post: buffer added at port $name"
+    set_dont_touch [get_cells $base]
+    puts [format "grt_post: buffer added at port %s, first cell %.0f um away" $name $nearest]
 }
 
 detailed_placement
