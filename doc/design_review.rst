@@ -130,6 +130,31 @@ testbenches and the flow. They are listed with the same columns.
      - medium
      - Vias cut to three per crossing, placement density 0.65 and a placement blockage under banks 3 and 4; the global-route stage fails on any overflow left.
      - run R04 (no overflow, 0 router violations)
+   * - F8
+     - The constraints held every driver to 0.3 pF, the SRAMs' read data pins included, whose own limit is 0.064 pF. The views state it in farads in a library of picofarads, so the timer read zero, and the macro pin entry said the pins were held to the design limit.
+     - medium
+     - The SDC sets 0.064 pF on the SRAM output pins, and the entry gives that as its reason. The read registers stand at the pins, so no repair was needed.
+     - sign-off ``electrical``, run R07
+   * - F9
+     - The flow timed the layout differently from sign-off. Hold was repaired to 0.10 ns on global-route estimates, whose wire figures are the platform's and whose cuts have 2 ohms against the technology LEF's 20, and came out at 0.044 ns in sign-off. The flow's final extraction was nominal, with one set of parasitics for both corners. The layout tool's own extraction, given sign-off's rules, cut resistances and corner scales, still read about 5 % more capacitance than sign-off's on most nets and 17 to 23 % more on the clock trunk, which cost up to 0.13 ns on deep logic paths. The SRAMs' views state their read data load limit in farads, so the flow's repairs chased about 500 violations at the SRAM outputs that sign-off does not see.
+     - medium
+     - After detailed routing the flow extracts the routes with OpenROAD from the stage's DEF, as sign-off does (cut resistances from the technology LEF, capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one), for the ECO stage, ``make timing`` and the hand-off parasitics, and reads SRAM views with the kit's 0.064 pF. The extractions then equal sign-off's, and the remaining difference is the timer's (table in run record R07).
+     - run R07, table of flow against sign-off
+   * - F10
+     - The flow had no stage for repairs on the detailed routes, and the bank 0 write data had 0.045 ns of hold at the fast corner, where hold into these SRAMs needs 0.1 ns.
+     - medium
+     - ECO stage after detailed routing (``make eco``): repair at both sign-off RC corners, the changed nets routed again, every change logged, database saved before fill.
+     - run R07
+   * - F11
+     - The run records named only the worst slack of each check, with no path, and showed the layout alone.
+     - low
+     - Each sign-off record gives the three worst setup paths (func, slow) and hold paths (every mode, fast) with depth, cell and wire delay and skew, beside pictures of the clock tree and the cell density.
+     - runs R07 and later
+   * - F12
+     - Timing repair had taken out the port buffers of 341 ports and left the first cell of each up to 1,200 um from its pin, so the chip would see the whole wire as pin capacitance (0.18 pF on ``req_data[5]``). A timing model holds it only as a lumped load, and the read-back of the views found the driver 0.053 ns slower at the top than in the block.
+     - medium
+     - Every switching port whose first cell stands more than 50 um from its pin gets an sg13g2_buf_4 at the pin after global routing, kept from later repairs (374 ports).
+     - ``make check-views``, run R07
 
 3. Second plan review
 =====================
