@@ -2,16 +2,16 @@ name,figure,value
 psync,bench_p1_decode_cycles,8819
 psync,bench_p2_symbol_cycles,6961
 psync,bench_req_latency_cycles,10
-psync,cell_area_um2,809157
+psync,cell_area_um2,821475
 psync,core_area_um2,5.44041e+06
 psync,die_area_um2,5.54207e+06
 psync,excepted_endpoints,10404
 psync,exceptions,12
-psync,hold_slack_ns,0.044537
+psync,hold_slack_ns,0.118658
 psync,max_delays_ns,9.7
 psync,period_ns,9.708
-psync,power_mw,43.5093
-psync,setup_slack_ns,0.430194
-psync,synth_cells,42728
+psync,power_mw,43.9731
+psync,setup_slack_ns,1.14322
+psync,synth_cells,42941
 psync,timed_endpoints,48032
-psync,wire_length_um,2.78757e+06
+psync,wire_length_um,2.76342e+06
