@@ -419,9 +419,9 @@ and each is left to the chip or to a later run:
 - Metal density. The density rules were not run, and the block holds no
   metal fill.
 - The kit's extra DRC rules. The main sign-off configuration leaves them
-  out, as at a release. They were run apart once on the GDS of run R06 and
-  found no marker (run record R06, section 4), and a new layout needs that
-  run again.
+  out, as at a release. They were run apart on the GDS of run R07, whose
+  content the release GDS repeats, and found no marker (run record R08,
+  section 4).
 - Inside the SRAMs. DRC and LVS treat the kit's SRAMs as black boxes, whose
   pins and the spacing to their metal are checked.
 - Antenna effects across the block's edge. The block's antenna check sees

@@ -180,7 +180,8 @@ in channel A and at the SRAM pin rows.
 
 The kit's extra DRC rules were run on the same GDS by a copy of the
 configuration that sets ``extra_rules = true``, with ``signoff run ...
---only drc -j 4``. The result is in section 8 of run record R08.
+--only drc -j 4`` (74 minutes), and found no marker (run record R08,
+section 4).
 
 9. Not checked
 ==============

@@ -22,6 +22,7 @@ R04   86a326a    sign-off    +0.396     0          +0.045     0          0      
 R05   2befbb0    sign-off    +0.396     0          +0.045     0          0        803,155        r04
 R06   876af8a    sign-off    +0.430     0          +0.045     0          0        809,157        r06
 R07   7cb2cd0    sign-off    +1.143     0          +0.119     0          0        821,475        r07
+R08   5d6327b    release     +1.143     0          +0.119     0          0        821,475        r08
 ===== ========== =========== ========== ========== ========== ========== ======== ============== =========
 
 R01 and R02 give the synthesized cell area, R03 and R04 the placed area with
@@ -33,4 +34,6 @@ SIGNOFF PASS. R05 repeats R04 from a clean checkout with equal figures. R06
 is the RTL with P2 symbol tags (after the freeze, for two review findings)
 laid out with the planned clock trunk, judged with its own commit. R07 adds the ECO stage on the detailed routes, the flow's extraction as
 sign-off's, the SRAM views with their load limit and buffers at the pins,
-on the RTL with the ring's reset values (finding F5).
+on the RTL with the ring's reset values (finding F5). R08 is release 1.0:
+a clean checkout built with ``make signoff`` and judged with ``--release``,
+on the same layout as R07.

@@ -102,8 +102,8 @@ reason = "configuration and status words, held from the request until the acknow
 # -----------------------------------------------------------------------------
 
 # The kit's extra rules take 80 minutes on this die and are left out of a
-# release run above 10,000 cells; they ran clean apart on the layouts of R03
-# and R06.
+# release run above 10,000 cells; they ran clean apart on the layouts of R03,
+# R06 and R07, whose GDS the release repeats.
 [decks]
 extra_rules = false
 

@@ -9,44 +9,67 @@ interpolated estimates, four carriers per clock.
 
 ![Routed layout](runs/routed.png)
 
-**Status: SIGNOFF PASS** on run R07 (commit 7cb2cd0, 31 checks passed, 12
-planted faults caught), with the project's own checks and the read-back of
-the hand-off views passing on the same layout. R07 has the ECO stage on the
-detailed routes, parasitics extracted as sign-off extracts them, and the ring
-chain's reset values (an RTL change after the freeze for finding F5). The
-kit's extra DRC rules run outside the main sign-off (run record R08).
+**Status: release 1.0, SIGNOFF PASS** in the release run R08 (commit
+5d6327b, `signoff run --release`, 32 checks passed, nothing open), with the
+project's own checks and the read-back of the hand-off views passing on the
+same layout. See [Release 1.0](#release-10).
 
 ## Targets and results
 
 The table gives each target of the specification against its measured
-result in run R07, which built and judged commit 7cb2cd0; `runs/` has the
-records of every run. Timing is at the slow corner (1.08 V, 125 C) with 5%
+result in the release run R08, which built and judged commit 5d6327b from a
+clean checkout and gave the same figures as R07; `runs/` has the records of
+every run. Timing is at the slow corner (1.08 V, 125 C) with 5%
 derates, hold at every corner, all from the sign-off command's own
 extraction.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `core_clk` setup, func | 103 MHz (9.708 ns), 0.3 ns uncertainty | +1.143 ns | R07 |
-| Hold, every mode and corner | 50 ps uncertainty | +0.119 ns (fast corner, SRAM enable) | R07 |
-| Scan shift and capture | 25 MHz on both clocks | +1.832 ns setup, +0.119 ns hold | R07 |
-| Port budgets | limits file, by interface | met (sign-off `sdc`, `constrained`, port skew 0.064 ns) | R07 |
-| Clock insertion delay | at most 2.7 ns | 1.730 ns (sign-off mean 1.664 ns) | R07, `make check-clock` |
-| Clock skew | at most 0.6 ns | 0.197 ns (sign-off); 0.368 ns with the SRAM pins' intended lead | R07, `make check-clock` |
-| Request to first estimate beat | at most 10 cycles | 10 cycles | bench `workload`, R07 |
-| 32K P2 symbol | 6,961 cycles | 6,961 cycles | bench `workload`, R07 |
-| P1 decode (recorded) | about 9,500 cycles at 16 lanes | 8,819 cycles | bench `workload`, R07 |
-| Die area | at most 5,542,100 um2 | 5,542,070 um2 (2,627.52 x 2,109.24 um) | R07 |
-| Aspect | about 1.25:1, wider than tall | 1.250:1 | R07 |
-| Starting utilization | 46% | 46.7% at placement | R07, `make check-floorplan` |
-| Pin sides, clock corner | by interface; `core_clk` southwest | as specified | `make check-floorplan`, R07 |
-| Signal layers | Metal1 to Metal5; TopMetal2 left free | as specified | R07 |
-| Static IR drop | at most 3% per rail | 0.212% | R07 |
-| DRC and LVS | clean | 0 markers; LVS clean | R07 |
-| Cell count | about 31,000 planned; at 16 offset lanes, the lowest setting, 40,472 logic cells (specification, section 12) | 40,665 logic cells | R07 |
+| `core_clk` setup, func | 103 MHz (9.708 ns), 0.3 ns uncertainty | +1.143 ns | R08 |
+| Hold, every mode and corner | 50 ps uncertainty | +0.119 ns (fast corner, SRAM enable) | R08 |
+| Scan shift and capture | 25 MHz on both clocks | +1.832 ns setup, +0.119 ns hold | R08 |
+| Port budgets | limits file, by interface | met (sign-off `sdc`, `constrained`, port skew 0.064 ns) | R08 |
+| Clock insertion delay | at most 2.7 ns | 1.730 ns (sign-off mean 1.664 ns) | R08, `make check-clock` |
+| Clock skew | at most 0.6 ns | 0.197 ns (sign-off); 0.368 ns with the SRAM pins' intended lead | R08, `make check-clock` |
+| Request to first estimate beat | at most 10 cycles | 10 cycles | bench `workload`, R08 |
+| 32K P2 symbol | 6,961 cycles | 6,961 cycles | bench `workload`, R08 |
+| P1 decode (recorded) | about 9,500 cycles at 16 lanes | 8,819 cycles | bench `workload`, R08 |
+| Die area | at most 5,542,100 um2 | 5,542,070 um2 (2,627.52 x 2,109.24 um) | R08 |
+| Aspect | about 1.25:1, wider than tall | 1.250:1 | R08 |
+| Starting utilization | 46% | 46.7% at placement | R08, `make check-floorplan` |
+| Pin sides, clock corner | by interface; `core_clk` southwest | as specified | `make check-floorplan`, R08 |
+| Signal layers | Metal1 to Metal5; TopMetal2 left free | as specified | R08 |
+| Static IR drop | at most 3% per rail | 0.212% | R08 |
+| DRC and LVS | clean | 0 markers; LVS clean | R08 |
+| Cell count | about 31,000 planned; at 16 offset lanes, the lowest setting, 40,472 logic cells (specification, section 12) | 40,665 logic cells | R08 |
 
 The RTL was frozen at commit 8d7da38 (specification, section 13.3) and changed
 twice since, for review findings R14 and R15 (commit 0219bde) and for finding
 F5 (commit 6d7f5f2). The outline is unchanged.
+
+## Release 1.0
+
+Release 1.0 is commit 5d6327b. A clean checkout of it was built with `make
+signoff` and judged with `signoff run signoff/psync.toml --release`, which
+gave **SIGNOFF PASS** with 32 checks passed and nothing open (run record
+R08). The kit's extra DRC rules ran clean on the same GDS in a separate run.
+Later commits change documents, run records and a configuration comment
+only.
+
+Closed in this release: the ECO stage on the detailed routes, with the
+flow's timing within 16 ps of sign-off's; every SRAM input at least
++0.119 ns of hold at the fast corner; the SRAM read data held to 0.064 pF;
+the ring chain's reset values; buffers at the pins; the hand-off views and
+their read-back; the review faults planted in every sign-off run.
+
+Open: no sign-off item. What this block's sign-off does not check
+(crosstalk, electromigration, dynamic IR drop, metal density, the inside of
+the SRAMs, antennas across the block's edge, the trunk's double spacing) is
+listed for the chip in the integration notes, section 8. The worst-path
+excerpt of the run records is timed by the layout tool and reads 15 ps less
+slack than sign-off on the SRAM read paths.
+
+## Hand-off
 
 Hand-off views of the final layout (`make handoff`) are the GDS, a LEF
 abstract, Liberty models at the slow and fast corners, the routed netlist,
