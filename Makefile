@@ -602,6 +602,8 @@ handoff:
 	  echo "// resistances of the technology LEF. Sign-off's maximum and minimum RC corners scale its"; \
 	  echo "// capacitance by 1.12 (slow) and 0.88 (fast)."; \
 	  cat $(HANDOFF_RC).spef; } > $(HANDOFF)/psync.spef
+	sed -i '1s|^/\* generated-by: .*\*/$$|/* written by make handoff from the final layout */|' \
+	    $(HANDOFF)/psync_slow.lib $(HANDOFF)/psync_fast.lib
 	@for file in $(HANDOFF_FILES); do \
 	    test -s $(HANDOFF)/$$file || { echo "handoff: $(HANDOFF)/$$file is missing or empty"; exit 1; }; \
 	done
