@@ -53,8 +53,8 @@ Release 1.0 is commit 5d6327b. A clean checkout of it was built with `make
 signoff` and judged with `signoff run signoff/psync.toml --release`, which
 gave **SIGNOFF PASS** with 32 checks passed and nothing open (run record
 R08). The kit's extra DRC rules ran clean on the same GDS in a separate run.
-Later commits change documents, run records and a configuration comment
-only.
+Later commits change documents, run records, a configuration comment and
+the header line of the committed timing models only.
 
 Closed in this release: the ECO stage on the detailed routes, with the
 flow's timing within 16 ps of sign-off's; every SRAM input at least
