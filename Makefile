@@ -366,12 +366,14 @@ early: $(DEFS)/3_place.def
 # The project's own checks, which the sign-off command does not make
 PROJECT_CHECKS ?= check-floorplan check-scan check-xprop check-clock
 
-# Every stage to GDS, the whole sign-off run, then the project's checks. The
-# checks run even where sign-off fails, and the target fails if either does.
+# Every stage to GDS, the whole sign-off run, then the project's checks, for
+# release 1.0 and then for each ECO on its layout. The checks run even where
+# sign-off fails, and the target fails if any part does.
 signoff: $(GDS)/psync.gds handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT); verdict=$$?; \
 	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS); checks=$$?; \
-	test $$verdict -eq 0 && test $$checks -eq 0
+	$(MAKE) --no-print-directory eco1-signoff; eco=$$?; \
+	test $$verdict -eq 0 && test $$checks -eq 0 && test $$eco -eq 0
 
 check-floorplan: $(DEFS)/2_floorplan.def $(DEFS)/3_place.def
 	CHECK_STAGE=floorplan CHECK_DEF=$(DEFS)/2_floorplan.def $(CHECK_CMD)
@@ -545,6 +547,8 @@ CI_OUT := build/signoff/ci
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)
+	$(MAKE) --no-print-directory eco1-source
+	signoff run $(ECO1_CONFIG) -j $(THREADS) --only lock,design,bench --out $(CI_OUT)-eco1
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-flow check-flow-selftest
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-selftest
@@ -683,3 +687,9 @@ check-views-selftest:
 	grep "^FAIL  pin names .*missing {est_tlast}" $(CHECKS)/views-selftest/pin.log
 	grep "^FAIL  est_tlast at slow: missing from the views" $(CHECKS)/views-selftest/pin.log
 	@echo "check-views-selftest: the check failed on both bad views, as it must"
+
+#==============================================================================
+# Engineering changes on the released layout
+#==============================================================================
+
+include eco/eco1.mk

@@ -153,6 +153,70 @@ if {$view eq "congestion"} {
     lappend options -display_option {{Heat Maps/Routing Congestion} true}
 }
 
+#------------------------------------------------------------------------------
+# Cells and nets that an ECO changed
+#------------------------------------------------------------------------------
+
+# From the ECO's change log: added cells in yellow and the nets routed again
+# in red, over the cell density. The zoomed view frames the added cells that
+# stand together, 60 um around them.
+if {$view in {eco eco_zoom}} {
+    set added {}
+    set rerouted {}
+    set changes [open $::env(PICTURE_CHANGES)]
+    while {[gets $changes line] >= 0} {
+        if {[regexp {^instance added +(\S+)} $line -> name]} {
+            lappend added $name
+        } elseif {[regexp {^net rerouted +(\S+)} $line -> name]} {
+            lappend rerouted $name
+        }
+    }
+    close $changes
+    if {![llength $added]} {
+        error "save_picture: no added cell in $::env(PICTURE_CHANGES)"
+    }
+    foreach name $rerouted {
+        if {[$block findNet $name] eq "NULL"} {
+            error "save_picture: no net $name"
+        }
+        gui::highlight_net $name 4
+    }
+    foreach name $added {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "save_picture: no cell $name"
+        }
+        gui::highlight_inst $name 1
+    }
+    gui::set_heatmap Placement GridX 30
+    gui::set_heatmap Placement GridY 30
+    gui::set_heatmap Placement Alpha 30
+    gui::set_heatmap Placement ShowLegend 0
+    set options [concat {*}[hide Layers/* Nets/* Instances/StdCells/* Instances/Physical/* Blockages/*]]
+    lappend options -display_option {{Heat Maps/Placement Density} true}
+    set pixels 800
+    lassign [[$block findInst [lindex $added 0]] getLocation] x0 y0
+    if {$view eq "eco_zoom"} {
+        set box {}
+        foreach name $added {
+            lassign [[$block findInst $name] getLocation] x y
+            if {abs($x - $x0) + abs($y - $y0) > 100 * $dbu} continue
+            lappend box $x $y
+        }
+        set xs [lmap {x y} $box { set x }]
+        set ys [lmap {x y} $box { set y }]
+        set area [list [expr {[microns [tcl::mathfunc::min {*}$xs]] - 60}] \
+                       [expr {[microns [tcl::mathfunc::min {*}$ys]] - 60}] \
+                       [expr {[microns [tcl::mathfunc::max {*}$xs]] + 60}] \
+                       [expr {[microns [tcl::mathfunc::max {*}$ys]] + 60}]]
+        set width [expr {[lindex $area 2] - [lindex $area 0]}]
+        set pixels 500
+        set options [concat {*}[hide Layers/* Nets/* Instances/Physical/* Blockages/*]]
+    } else {
+        gui::add_label [expr {[microns $x0] + 40}] [microns $y0] "ECO 1" "left center" white 14
+    }
+}
+
 if {![info exists pixels]} {
     error "save_picture: unknown view $view"
 }
