@@ -28,7 +28,8 @@ Run                              Adds
 ``stalls +seed=1``               the workload under random gaps on every valid and back-pressure
 ``core_reset``                   core resets in mid-P1, between P1 and P2, in mid-P2 and mid-request
 ``core_reset +stall=1 +seed=3``  the same under stalls
-``ring_reset``                   ring resets during transfers; core traffic and configuration kept
+``ring_reset``                   ring resets during transfers; core traffic and configuration kept;
+                                 both resets swept across both ring transfers (section 2)
 ``ring``                         readback, sticky status, malformed symbols, clamps, a detection and
                                  a decode result in one cycle, both resets during a transfer
 ``sizes +seed=2``                1K to 32K in both carrier modes, offsets 0, 3 and -64, top edges,
@@ -104,6 +105,69 @@ Crossing word cleared by the ring reset        store still READY after 2065 cycl
                                                either word (reset 50 ns after the update)
 Symbol state kept through a core reset         status read 0 is 0080, expected 0084
 ============================================== ===================================================================
+
+In the testbench of ECO 1, which its patches give, the ``ring_reset`` run ends
+with a sweep of each reset across both ring transfers (interface specification
+4.6). A one-beat symbol with a reserved code
+starts a status transfer, since it sets ``car_error``, and an update without a
+shift starts a configuration transfer. ``rst_n`` is held low for 2 cycles and
+``ring_rst_n`` for 1 to 2 ring cycles. The reset falls a quarter core period
+after a ``core_clk`` edge, every cycle from 0 to 28 cycles after the symbol is
+taken or from 0 to 25 cycles after the update edge, so that it meets each
+transfer from before its request until both sides are idle. Each offset is
+taken at four phases of ``ring_clk``, which the testbench sets by stretching
+one low phase of the ring clock, so that the first ring edge follows the symbol
+by 2.5, 14.2, 25.9 or 37.6 ns. Every point makes an access in the first cycle
+after its reset: a sample after ``rst_n``, and an update after ``ring_rst_n``,
+which must be ignored. The sweeps are listed in the following table.
+
+============== ============= ====== ==============================================================
+Reset          Transfer      Points Checked after each point
+============== ============= ====== ==============================================================
+``rst_n``      status        116    zero samples give the detection at sample 1023, which only
+                                    ``p1_thresh`` 0 gives, and the next status read has
+                                    ``core_reset``, with or without ``car_error``
+``rst_n``      configuration 104    the status read has ``core_reset``, and at every fourth
+                                    offset of a phase (each offset at one phase) the zero
+                                    samples give the detection
+``ring_rst_n`` status        116    constant samples give no detection while ``p1_thresh``
+                                    0xFFFF is kept, and a later ``p2_dropped`` is read, with or
+                                    without ``car_error``
+``ring_rst_n`` configuration 104    as for the status transfer, without ``car_error``
+============== ============= ====== ==============================================================
+
+The zero samples take about 9,000 cycles, which is why only a quarter of the
+core resets in the configuration transfer are followed by them. From sample 964
+on, the constant samples hold the metric above 833,000, far above the reset
+threshold and below 0xFFFF x 1,024, so any word that the core takes with a
+threshold up to 0x032D, even for one sample, gives a detection. After the last
+ring reset an update with ``p1_thresh`` 0 must give a detection on the constant
+samples.
+
+The sweep fails on the RTL of release 1.0 (finding F13) and passes on that of
+ECO 1. On release 1.0 the ``ring_reset`` run ends with "no detection on zero
+samples after a core reset 5 cycles into the status transfer, ring phase 0: the
+core kept the reset p1_thresh". A copy of the testbench that reports every
+point and goes on found 8 of the 116 core resets in the status transfer with
+``core_reset`` clear and the reset threshold in use, at two adjacent offsets in
+each phase (5 and 6 cycles after the symbol at phase 0, 8 and 9 at phase 2).
+
+The checks after the ring resets were seen to fail on three copies of the RTL
+of ECO 1 with one change each: the ring sends its reset configuration after a
+ring reset, the core starts no status transfer once it has seen the ring in
+reset, and an update after a ring reset starts no transfer until a core reset
+is reported. Those runs used a copy of the testbench that runs the sweep alone,
+because the earlier tests of the run stop at each of these changes first. The
+windows were set from a run with a probe inside the design, outside the
+testbench. On the RTL of ECO 1 the status transfer is idle 25 to 28 cycles
+after the symbol, depending on the phase, and the configuration transfer 25
+cycles after the update edge.
+
+The sweep reads the configuration through ``p1_thresh`` alone. A ring reset
+that left a threshold above 0x032D in the core would pass, and an update is
+seen to reach the core only once, after the last ring reset. The simulation
+resolves every synchronizer stage at once, so the sweep finds faults of order
+between the two handshakes, and none of metastability.
 
 3. Mutants
 ==========

@@ -92,10 +92,8 @@ ECO1_LIBS     := psync_slow.lib psync_fast.lib
 
 .PHONY: eco1-handoff eco1-release-views eco1-checks eco1-signoff
 
-$(ECO1_DEFS)/6_final.def: $(ECO1_RESULTS)/6_final.def
-	mkdir -p $(@D) && cp $< $@
-
-eco1-handoff: $(ECO1)/gds/psync.gds $(ECO1_DEFS)/6_final.def
+eco1-handoff: $(ECO1)/gds/psync.gds
+	mkdir -p $(ECO1_DEFS) && cp $(ECO1_RESULTS)/6_final.def $(ECO1_DEFS)/6_final.def
 	$(MAKE) --no-print-directory handoff $(ECO1_VIEWS)
 
 eco1-release-views:

@@ -51,7 +51,7 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 15,
+    "seconds": 25,
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",
