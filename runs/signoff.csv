@@ -15,3 +15,19 @@ psync,setup_slack_ns,1.14322
 psync,synth_cells,42941
 psync,timed_endpoints,48032
 psync,wire_length_um,2.76342e+06
+psync-eco1,bench_p1_decode_cycles,8819
+psync-eco1,bench_p2_symbol_cycles,6961
+psync-eco1,bench_req_latency_cycles,10
+psync-eco1,cell_area_um2,821666
+psync-eco1,core_area_um2,5.44041e+06
+psync-eco1,die_area_um2,5.54207e+06
+psync-eco1,excepted_endpoints,10442
+psync-eco1,exceptions,12
+psync-eco1,hold_slack_ns,0.118663
+psync-eco1,max_delays_ns,9.7
+psync-eco1,period_ns,9.708
+psync-eco1,power_mw,43.9778
+psync-eco1,setup_slack_ns,1.14322
+psync-eco1,synth_cells,42751
+psync-eco1,timed_endpoints,48048
+psync-eco1,wire_length_um,2.76643e+06

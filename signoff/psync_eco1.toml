@@ -155,3 +155,22 @@ max    = 15
 name  = "status_handshake_1p0"
 patch = "tests/faults/status_handshake_1p0.patch"
 fails = "bench:run/test=ring_reset"
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# make eco1-signoff writes the views from the patched layout before the run.
+# The abstract must stay release 1.0's, and the timing models are those of
+# release 1.1.
+[[rebuilt]]
+committed = "release/psync.lef"
+built     = "build/eco1/handoff/psync.lef"
+
+[[rebuilt]]
+committed = "release/eco1/psync_slow.lib"
+built     = "build/eco1/handoff/psync_slow.lib"
+
+[[rebuilt]]
+committed = "release/eco1/psync_fast.lib"
+built     = "build/eco1/handoff/psync_fast.lib"
