@@ -155,6 +155,11 @@ testbenches and the flow. They are listed with the same columns.
      - medium
      - Every switching port whose first cell stands more than 50 um from its pin gets an sg13g2_buf_4 at the pin after global routing, kept from later repairs (374 ports).
      - ``make check-views``, run R07
+   * - F13
+     - A core reset alone cleared the core's status request and its acknowledge synchronizer, while the ring still raised its acknowledge for a request sampled before the reset, up to three ``ring_clk`` periods later. The core's new request, three cycles after the reset, took that acknowledge and fell between two ring edges, so ``core_reset`` was lost, no configuration transfer followed, and the core ran on the reset configuration (``p1_thresh`` 0xFFFF programmed, loop off, a one-beat symbol with ``car_tuser`` 7, ``rst_n`` low for two cycles while the ring's synchronizer held the request: bit 39 clear, and a P1 at a fractional offset detected with the reset threshold).
+     - high
+     - ECO 1: the ring's side of the status handshake is also cleared by ``rst_n``, through a ``ring_clk`` reset synchronizer that asserts at once, so no acknowledge outlives the request it answers, for any clock ratio (specification 9, interface 4.6). The configuration handshake across a ring reset relies on ``core_clk`` being faster than ``ring_clk``, which is now stated. Patched onto the release layout (run R09).
+     - bench ``ring_reset`` of ECO 1 (both resets swept across both transfers); planted fault ``status_handshake_1p0``
 
 3. Second plan review
 =====================

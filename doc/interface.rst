@@ -266,6 +266,32 @@ the core's configuration unchanged. The core never takes a cleared or partly
 changed word, because the word in transit is held in a register that the ring
 reset does not clear, until the core has acknowledged it.
 
+A core reset also clears the ring's side of the status transfer at once (its
+request synchronizer and acknowledge), and releases it on the second
+``ring_clk`` edge after ``rst_n`` rises. No acknowledge of a request from
+before the reset can therefore answer the core's first request after it, for
+any ratio of the two clocks. The table below gives the outcome of each reset
+during a transfer.
+
+================================ ===============================================================
+Reset during                     Outcome
+================================ ===============================================================
+status transfer, ``rst_n``       The events of the word in transit are reported or dropped. The
+                                 core's first transfer after the reset reaches the ring with
+                                 ``core_reset`` set, and a configuration transfer of the ring's
+                                 latest update follows.
+configuration transfer,          The ring holds its request and word until the core acknowledges
+``rst_n``                        them, so the core takes the whole word after its reset, and the
+                                 ``core_reset`` report brings the latest update again.
+status transfer,                 The core holds its request until the ring, out of reset, takes
+``ring_rst_n``                   the word, unless the ring had taken it already. In that case it
+                                 is cleared with the gathered status.
+configuration transfer,          The whole word or no change, as above. A new configuration
+``ring_rst_n``                   request waits three ``ring_clk`` edges after the ring reset, by
+                                 which time the core has dropped any acknowledge of the old one.
+                                 This needs ``core_clk`` to be faster than ``ring_clk``.
+================================ ===============================================================
+
 After ``rst_n`` is released, ``smp_in_ready`` rises once the P1 detector has
 zeroed its delay lines (512 cycles); ``car_tready`` and the request path are
 ready within a few cycles. An access in the first cycle after a reset ends

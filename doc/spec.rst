@@ -477,6 +477,20 @@ core reset alone clears the core and its copy of the configuration (which then
 takes its reset values), and the core raises one request for a fresh copy,
 which the ring answers with a configuration transfer.
 
+Each side of a handshake is cleared by the reset of the side that raises the
+request, so that no acknowledge can outlive the request it answers. The
+status acknowledge in the ring is therefore also cleared by ``rst_n``, through
+a ``ring_clk`` reset synchronizer of its own, which asserts at once and
+releases on the second ring edge after ``rst_n`` rises. This does not depend
+on the ratio of the two clocks. The configuration acknowledge in the core is
+dropped within four ``core_clk`` cycles of a ring reset, and the ring waits
+three ``ring_clk`` edges after its reset before a new request, which holds
+while ``core_clk`` is faster than ``ring_clk`` (4.1 times at the nominal
+frequencies). A core reset that asserts in the ``ring_clk`` cycle in which the
+ring takes a status word can leave each event bit of that word gathered or
+not. The events were raised before the reset, which clears the core, so
+either outcome is allowed.
+
 10. Memories
 ============
 
