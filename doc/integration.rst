@@ -30,8 +30,8 @@ Outline            2,627.52 x 2,109.24 um       5,542,070 um2
 Core               2,607.36 x 2,086.56 um       lower left corner at (10.08, 11.34)
 Rows               552 rows of 3.78 um          5,432 sites of 0.48 um
 SRAMs              eight                        three 512x64 and five 1024x64
-Placed cells       52,145                       run R07
-Cell area          821,475 um2                  run R07, SRAMs excluded
+Placed cells       52,152                       run R09
+Cell area          821,666 um2                  run R09, SRAMs excluded
 ================== ============================ ======================================
 
 The strip of about 10 um between the core and the outline holds no cells.
@@ -124,9 +124,9 @@ following table.
 ============================ ============ ============================
 Figure                       Value        Source
 ============================ ============ ============================
-Workload power               44.0 mW      run R07, typical corner
-Supply current               about 37 mA  run R07, at 1.2 V
-Static drop                  0.212 %      run R07
+Workload power               44.0 mW      run R09, typical corner
+Supply current               about 37 mA  run R09, at 1.2 V
+Static drop                  0.212 %      run R09
 Limit of the specification   3 %          per rail
 ============================ ============ ============================
 
@@ -153,20 +153,22 @@ The delays from the pin at the slow corner are given in the following table.
 =============================================== ================== ======= ==================================
 Figure                                          Value              Limit   Source
 =============================================== ================== ======= ==================================
-Mean clock arrival at the registers             1.664 ns                   run R07, sign-off
-Skew at the registers                           0.197 ns           0.6 ns  run R07, sign-off
-Registers on port paths, spread about the mean  0.064 ns                   run R07, sign-off port skew
-Largest insertion delay                         1.730 ns           2.7 ns  run R07, clock check
-Skew with the SRAM clock pins                   0.368 ns           0.6 ns  run R07, clock check
-SRAM clock pins ahead of their read registers   0.209 to 0.346 ns  0.4 ns  run R07, clock check
+Mean clock arrival at the registers             1.664 ns                   run R09, sign-off
+Skew at the registers                           0.197 ns           0.6 ns  run R09, sign-off
+Registers on port paths, spread about the mean  0.064 ns                   run R09, sign-off port skew
+Largest insertion delay                         1.785 ns           2.7 ns  run R09, clock check
+Skew with the SRAM clock pins                   0.375 ns           0.6 ns  run R09, clock check
+SRAM clock pins ahead of their read registers   0.204 to 0.326 ns  0.4 ns  run R09, clock check
 =============================================== ================== ======= ==================================
 
 Every port budget counts from the mean clock arrival at the block's
 registers, not from the pin. The chip's tree must therefore treat the
 ``core_clk`` pin as a sink with the block's latency, and balance the chip
 registers that exchange data with the block against the mean arrival of
-1.664 ns at the slow corner and 0.740 ns at the fast corner (run R07). The
-block was timed with an
+1.664 ns at the slow corner and 0.740 ns at the fast corner (run R09). The
+clock check of run R09 reads the hand-off extraction, which gives the
+release 1.0 layout the same figures; the 1.730 and 0.368 ns of run R07 came
+from the flow's own final extraction. The block was timed with an
 sg13g2_buf_4 driving ``core_clk``, as on every input.
 
 3.2 ring_clk
@@ -179,7 +181,7 @@ budgets count from its own mean arrival at the ring's registers. The
 configuration and status cross between the clocks by four-phase handshakes
 through two-flop synchronizers, and each crossing path is held to 9.7 ns.
 Its mean arrival at the ring's registers is 0.765 ns at the slow corner and
-0.352 ns at the fast corner (run R07, sign-off).
+0.352 ns at the fast corner (run R09, sign-off).
 
 4. Resets and start-up
 ======================
@@ -204,6 +206,15 @@ A core reset alone clears the core's copy of the configuration to its reset
 values and sets the status bit ``core_reset``. The core then asks the ring
 for a fresh copy, and the ring sends the configuration of its last update
 without help from the host.
+
+From release 1.1 on, ``rst_n`` also clears the ring's side of the status
+handshake at once, through a reset synchronizer on ``ring_clk``, which
+releases it on the second ``ring_clk`` edge after ``rst_n`` rises. The core's
+first report after a core reset therefore always reaches the ring, whatever
+the ratio of the clocks, but only once ``ring_clk`` runs. The outcome of each
+reset during a ring transfer is given in the Puckerbrush-PSYNC interface,
+section 4.6. The configuration handshake across a ring reset needs
+``core_clk`` to run faster than ``ring_clk``.
 
 4.2 Ring reset
 --------------
@@ -258,11 +269,13 @@ Chain  Clock      Input           Output           Flops                        
 0      core_clk   ``scan_in[0]``  ``scan_out[0]``  westmost stripe of core_clk flops      871
 1 to 5 core_clk   ``scan_in[i]``  ``scan_out[i]``  stripes 1 to 5, west to east           871
 6      core_clk   ``scan_in[6]``  ``scan_out[6]``  eastmost stripe, the remainder         868
-7      ring_clk   ``scan_in[7]``  ``scan_out[7]``  every ring_clk flop                    130
+7      ring_clk   ``scan_in[7]``  ``scan_out[7]``  every ring_clk flop                    132
 ====== ========== =============== ================ ====================================== =====
 
-The counts are those that the stitching step printed for run R07. The modes are set by two pins, as the following table
-gives.
+The counts are those of the layout of run R09. The stitching step printed
+them for release 1.0, and ECO 1 put its two new ``ring_clk`` flops into chain
+7 after ``u_ring.status_ack``. The modes are set by two pins, as the following
+table gives.
 
 ============ ============= ============ ==============================================
 Mode         ``scan_mode`` ``scan_en``  Clocks
@@ -277,10 +290,11 @@ The chip must hold ``scan_mode`` and ``scan_en`` low in functional use. In
 the flops directly, so the tester must hold ``rst_n`` and ``ring_rst_n`` high
 while it shifts. Every clock gate is the kit's sg13g2_slgcp_1, whose test
 enable is driven by ``scan_en``, so every gated clock runs during shift. In both test modes every
-port has a budget of 16 ns against the 40 ns period. Run R07 met setup in
-shift and capture by +1.832 ns (a recovery check from ``rst_n``) and hold by
-+0.119 ns, and the project's shift check moved 64 bits through each of the
-eight chains of its netlist.
+port has a budget of 16 ns against the 40 ns period. Run R09 met setup in
+shift and capture by +1.820 ns (a recovery check from ``rst_n`` through the
+core reset tree, held to the resets' bound of 9.7 ns) and hold by +0.119 ns,
+and the project's shift check moved 64 bits through each of the eight chains
+of its netlist.
 Outside shift, ``scan_out`` has no defined value.
 
 6. Timing and power
@@ -316,7 +330,7 @@ period with 0.3 ns of setup uncertainty. Those of the ring, and of
 change from the clock edge at the block's registers on, and an output changes
 no earlier than that edge. The resets have no budget but a bound of 9.7 ns
 from the pin. Every input was timed with an sg13g2_buf_4 driving it and every
-output with a load of 15 fF. At these budgets run R07 met setup by +1.143 ns
+output with a load of 15 fF. At these budgets run R09 met setup by +1.143 ns
 at the slow corner and hold by +0.119 ns at the fast corner.
 
 6.2 Timing models
@@ -337,30 +351,32 @@ count from the block's reference register, whose clock arrival is given
 after the table. The gap is the widest difference of any port, model less
 block. It leaves out the clock path that the block shares with the reference
 register, which a model cannot carry. The figures come from the layout of
-run R07.
+run R09. The models of release 1.1 also carry a setup arc of ``rst_n``
+against ``ring_clk``, from the ring's new reset synchronizer; ``rst_n`` is
+asynchronous to both clocks, and the block holds its path to 9.7 ns.
 
 =============== ====== ===== ================= ================= ================= ================= =======
 Interface       Corner Ports Input setup       Input hold        Output setup      Output hold       Gap ns
 =============== ====== ===== ================= ================= ================= ================= =======
-Samples         slow   52    3.008 / 3.003     0.590 / 0.596     3.182 / 3.302     0.468 / 0.550     -0.007
-Samples         fast   52    4.548 / 4.545     0.216 / 0.221     4.310 / 4.332     0.133 / 0.147     -0.005
-FFT carriers    slow   123   1.894 / 1.888     0.538 / 0.543     2.745 / 2.791     1.060 / 1.094     -0.007
-FFT carriers    fast   123   3.550 / 3.546     0.166 / 0.170     3.858 / 3.895     0.338 / 0.367     -0.005
-Requests        slow   34    2.508 / 2.503     1.060 / 1.066     2.748 / 2.793     1.505 / 1.538     -0.006
-Requests        fast   34    4.391 / 4.387     0.355 / 0.359     4.190 / 4.259     0.492 / 0.554     -0.004
-Estimates       slow   227   1.765 / 1.760     0.644 / 0.650     2.969 / 3.015     0.377 / 0.411     -0.007
-Estimates       fast   227   4.073 / 4.069     0.203 / 0.207     4.266 / 4.315     0.134 / 0.163     -0.005
-P1 results      slow   41    -                 -                 3.183 / 3.267     0.510 / 0.582     -0.007
-P1 results      fast   41    -                 -                 4.001 / 4.023     0.157 / 0.172     -0.005
-Register ring   slow   4     20.050 / 20.047   0.929 / 0.932     21.655 / 21.735   1.477 / 1.551     -0.004
-Register ring   fast   4     22.284 / 22.282   0.317 / 0.319     22.958 / 22.990   0.492 / 0.520     -0.003
-Scan            slow   18    2.712 / 2.707     0.567 / 0.573     2.274 / 2.378     0.564 / 0.635     -0.007
-Scan            fast   18    3.883 / 3.879     0.180 / 0.182     3.620 / 3.642     0.172 / 0.186     -0.005
+Samples         slow   52    3.007 / 3.002     0.590 / 0.596     3.182 / 3.228     0.468 / 0.501     -0.007
+Samples         fast   52    4.548 / 4.545     0.217 / 0.221     4.310 / 4.348     0.133 / 0.163     -0.005
+FFT carriers    slow   123   1.893 / 1.888     0.538 / 0.543     2.745 / 2.861     1.060 / 1.165     -0.007
+FFT carriers    fast   123   3.550 / 3.546     0.166 / 0.170     3.858 / 3.880     0.338 / 0.352     -0.005
+Requests        slow   34    2.507 / 2.502     1.060 / 1.066     2.748 / 2.827     1.504 / 1.571     -0.006
+Requests        fast   34    4.391 / 4.387     0.356 / 0.360     4.190 / 4.212     0.492 / 0.506     -0.004
+Estimates       slow   227   1.764 / 1.759     0.644 / 0.650     2.969 / 3.049     0.377 / 0.444     -0.007
+Estimates       fast   227   4.073 / 4.069     0.203 / 0.207     4.266 / 4.289     0.134 / 0.148     -0.005
+P1 results      slow   41    -                 -                 3.181 / 3.227     0.510 / 0.544     -0.007
+P1 results      fast   41    -                 -                 4.001 / 4.039     0.157 / 0.188     -0.005
+Register ring   slow   4     20.049 / 20.047   0.923 / 0.926     21.655 / 21.706   1.477 / 1.521     -0.004
+Register ring   fast   4     22.284 / 22.282   0.314 / 0.316     22.958 / 22.990   0.492 / 0.520     -0.002
+Scan            slow   18    2.712 / 2.707     0.567 / 0.573     2.273 / 2.318     0.565 / 0.599     -0.007
+Scan            fast   18    3.883 / 3.879     0.180 / 0.182     3.620 / 3.658     0.172 / 0.202     -0.005
 =============== ====== ===== ================= ================= ================= ================= =======
 
 The reference register of ``core_clk`` sees the clock 1.581 ns (early) to
 1.747 ns (late) after the pin at the slow corner and 0.703 to 0.777 ns at the
-fast corner, and that of ``ring_clk`` 0.727 to 0.803 ns and 0.334 to
+fast corner, and that of ``ring_clk`` 0.727 to 0.804 ns and 0.334 to
 0.370 ns. Every model lies within 3% or 25 ps of the block at every port.
 Both models are read by the static timer and by synthesis with 503 port bits
 each.
@@ -375,10 +391,10 @@ given in the following table.
 ============================ ================================= ============
 Figure                       Value                             Run
 ============================ ================================= ============
-Workload power               44.0 mW                           R07
-Leakage, typical corner      15.3 uW                           R07
-Leakage, slow corner         79.3 uW                           R07 model
-Leakage, fast corner         35.4 uW                           R07 model
+Workload power               44.0 mW                           R09
+Leakage, typical corner      15.3 uW                           R09
+Leakage, slow corner         79.3 uW                           R09 model
+Leakage, fast corner         35.4 uW                           R09 model
 ============================ ================================= ============
 
 Glitches are not counted in the workload power. The leakage of the slow and
@@ -391,7 +407,7 @@ report at each corner with the SRAMs included.
 The chip must add the following, which the block does not hold:
 
 - Metal fill. The block's GDS has filler cells in its rows and no metal fill
-  on any layer, and the kit's density rules were not run on it (run R07).
+  on any layer, and the kit's density rules were not run on it (run R09).
   The chip's fill must cover the outline and meet the kit's density rules on
   the merged layout.
 - The TopMetal2 grid over the straps of section 2, with TopVia2 at every
@@ -408,7 +424,7 @@ The chip must add the following, which the block does not hold:
 8. Not checked
 ==============
 
-The block's sign-off passed on run R07. The following were not checked by it,
+The block's sign-off passed on run R09. The following were not checked by it,
 and each is left to the chip or to a later run:
 
 - Crosstalk. Timing used extracted parasitics with 5% derates, and no
@@ -419,9 +435,8 @@ and each is left to the chip or to a later run:
 - Metal density. The density rules were not run, and the block holds no
   metal fill.
 - The kit's extra DRC rules. The main sign-off configuration leaves them
-  out, as at a release. They were run apart on the GDS of run R07, whose
-  content the release GDS repeats, and found no marker (run record R08,
-  section 4).
+  out, as at a release. They were run apart on the GDS of ECO 1 (run record
+  R09, section 5).
 - Inside the SRAMs. DRC and LVS treat the kit's SRAMs as black boxes, whose
   pins and the spacing to their metal are checked.
 - Antenna effects across the block's edge. The block's antenna check sees
@@ -430,10 +445,10 @@ and each is left to the chip or to a later run:
 - SRAM timing corners. The kit gives the SRAMs' fast view at 1.32 V and
   -55 C only, while the standard cells' fast corner is at 1.32 V and -40 C.
   The flow and the hand-off fast model pair the two. The fast-corner hold
-  margin of +0.119 ns (run R07) lies on the enable of the P1 detector's
+  margin of +0.119 ns (run R09) lies on the enable of the P1 detector's
   sample line against the SRAM's hold requirement, so it rests on that view.
 - Trunk spacing. The routing check held the trunk's double-width nets to the
-  ordinary spacing, not to their rule's double spacing (run R07).
+  ordinary spacing, not to their rule's double spacing (run R09).
 - Crossings in the timing models. The hand-off Liberty models leave out the
   9.7 ns bounds between ``core_clk`` and ``ring_clk`` (section 6.2).
 - Scan function. The testbench holds ``scan_mode`` and ``scan_en`` low. Scan

@@ -82,7 +82,10 @@ driving 122 fF behind bank 4 in the first layout of this run. The shift and
 capture figure is a recovery check from ``rst_n`` to the estimate registers
 (+1.832 ns against the 16 ns budget of the 40 ns period), where the reset pin
 drives the flops directly. ``rst_n``'s first cell stood 51 um from its pin,
-so it also has a pin buffer now. The path was not analysed further. The
+so it also has a pin buffer now. The path was not analysed further. (Run
+record R09, section 4, corrects this: the check is held to the 9.7 ns bound
+on the resets, the pin reaches the flops through 50 buffers and the scan
+bypass mux, and the slack fell with the depth of the core reset tree.) The
 largest static drop, 2.5 mV, lies at the north edge of the carrier gap
 (x = 987 um, y = 2,087 um), where the 123 carrier pin buffers stand, and the
 drop stays far below 3%.
