@@ -217,7 +217,9 @@ simulation, clock tree and the read-back of the views. On the same build,
 
 with the release bars and nothing open, the planted fault caught and the
 three committed views equal to the fresh build. Commit 66ea3ed is release
-1.1. Later commits change documents and run records only.
+1.1. Later commits change documents and run records only. The test command
+(``.ci/run``) passed on a clean clone of commit 0271056 with an empty home
+folder in 7 minutes, with the bench of both configurations.
 
 The kit's extra DRC rules were run on the ECO's GDS of the development tree,
 whose content the release GDS repeats, by a copy of the configuration with
