@@ -266,8 +266,10 @@ worst-paths:
 	$(call worst_paths,$(PATHS_LAYOUT),$(PATHS_SPEF),$(PATHS_MODE),$(PATHS_CORNER),$(PATHS_CHECK),$(PATHS_COUNT),$(PATHS)/$(PATHS_CHECK)_$(PATHS_MODE)_$(PATHS_CORNER).tsv,$(PNR_CMD))
 	@sed -n '/^$(PATHS_CHECK), mode/,$$p' $(PATHS)/$(PATHS_CHECK)_$(PATHS_MODE)_$(PATHS_CORNER).log
 
-# Setup in the functional mode at the slow corner and hold in every mode at
-# the fast corner, on the layout and extraction of a sign-off run. The run's
+# Setup in the functional mode at the slow corner, hold in every mode at the
+# fast corner, and recovery and removal of the asynchronous resets in every
+# mode at the slow and fast corner, on the layout and extraction of a
+# sign-off run. The run's
 # own DEF is timed, because the flow's database may have been rebuilt since.
 # The layout tool's timer gives the SRAM read data a slower slew than
 # sign-off's (0.170 against 0.125 ns on bank 3 in run R07), which takes up to
@@ -275,7 +277,9 @@ worst-paths:
 # figures.
 RECORD_RUN       ?= $(SIGNOFF_OUT)
 RECORD_PATHS     := $(PATHS)/record
-RECORD_SETS      := setup_func_slow hold_func_fast hold_shift_fast hold_capture_fast
+RECORD_MODES     := func shift capture
+RECORD_SETS      := setup_func_slow $(RECORD_MODES:%=hold_%_fast) \
+                    $(RECORD_MODES:%=recovery_%_slow) $(RECORD_MODES:%=removal_%_fast)
 RECORD_SPEF_slow := slow_1p08V_125C.spef
 RECORD_SPEF_fast := fast_1p32V_m40C.spef
 
@@ -293,17 +297,27 @@ record-paths:
 	rm -rf $(RECORD_PATHS)
 	$(MAKE) --no-print-directory -j 4 $(RECORD_SETS:%=$(RECORD_PATHS)/%.tsv)
 	tclsh scripts/path_table.tcl 3 $(RECORD_PATHS)/setup_func_slow.tsv > $(RECORD_PATHS)/setup.txt
-	tclsh scripts/path_table.tcl 3 $(RECORD_PATHS)/hold_func_fast.tsv $(RECORD_PATHS)/hold_shift_fast.tsv \
-	    $(RECORD_PATHS)/hold_capture_fast.tsv > $(RECORD_PATHS)/hold.txt
+	tclsh scripts/path_table.tcl 3 $(RECORD_MODES:%=$(RECORD_PATHS)/hold_%_fast.tsv) > $(RECORD_PATHS)/hold.txt
+	for check in recovery_slow removal_fast; do \
+	    for mode in $(RECORD_MODES); do \
+	        rows=$(RECORD_PATHS)/$${check%_*}_$${mode}_$${check#*_}.tsv; \
+	        if test -s $$rows; then tclsh scripts/path_table.tcl 3 $$rows || exit 1; \
+	        else echo "$$mode: no $${check%_*} check is constrained"; fi; echo; \
+	    done > $(RECORD_PATHS)/$${check%_*}.txt; \
+	done
 	@{ echo "Worst paths of the layout and extraction of the sign-off run in $(RECORD_RUN)."; \
 	  echo "Times are in ns. Depth counts the cells after the startpoint, and cell includes the launch's"; \
 	  echo "clock to output. Skew is the capture less the launch clock latency, with the reconvergence"; \
 	  echo "credit, and a port's latency is that of the register its budget counts from. Library is the"; \
-	  echo "setup or hold time, and ports the input and output delays."; \
+	  echo "setup, hold, recovery or removal time, and ports the input and output delays."; \
 	  echo; echo "Setup, func mode, slow corner (cells slow_1p08V_125C, SRAMs slow_1p08V_125C)"; \
 	  cat $(RECORD_PATHS)/setup.txt; \
 	  echo; echo "Hold, every mode, fast corner (cells fast_1p32V_m40C, SRAMs fast_1p32V_m55C)"; \
 	  cat $(RECORD_PATHS)/hold.txt; \
+	  echo; echo "Recovery of the asynchronous resets, each mode, slow corner"; \
+	  cat $(RECORD_PATHS)/recovery.txt; \
+	  echo "Removal of the asynchronous resets, each mode, fast corner"; \
+	  cat $(RECORD_PATHS)/removal.txt; \
 	} > $(RECORD_PATHS)/paths.txt
 	@cat $(RECORD_PATHS)/paths.txt
 
@@ -693,3 +707,4 @@ check-views-selftest:
 #==============================================================================
 
 include eco/eco1.mk
+include eco/eco2.mk

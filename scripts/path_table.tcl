@@ -11,7 +11,7 @@ proc path_table {rows} {
     set lines [list [format $layout mode slack depth cell wire skew uncert library ports startpoint endpoint]]
     foreach row $rows {
         lassign $row mode slack depth cell wire skew uncertainty library ports start end
-        lassign [lmap value [list $slack $cell $wire $skew $uncertainty $library $ports] { format %.3f $value }] \
+        lassign [lmap value [list $slack $cell $wire $skew $uncertainty $library $ports] { format %.3f [expr {$value + 0.0}] }] \
             slack cell wire skew uncertainty library ports
         lappend lines [format $layout $mode $slack $depth $cell $wire $skew $uncertainty $library $ports $start $end]
     }

@@ -14,7 +14,7 @@ set libs [dict create \
 if {![dict exists $libs $corner]} {
     error "worst_paths: unknown corner $corner"
 }
-if {$check ni {setup hold}} {
+if {$check ni {setup hold recovery removal}} {
     error "worst_paths: unknown check $check"
 }
 lassign [dict get $libs $corner] cells sram_corner
@@ -59,8 +59,13 @@ read_spef $::env(PATHS_SPEF)
 # Worst path to each endpoint
 #------------------------------------------------------------------------------
 
-set side [expr {$check eq "setup" ? "max" : "min"}]
+# Recovery and removal checks stand in a path group of their own.
+set late [expr {$check in {setup recovery}}]
+set side [expr {$late ? "max" : "min"}]
 set path_options [list -path_delay $side -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+if {$check in {recovery removal}} {
+    lappend path_options -path_group asynchronous
+}
 
 # A later search frees the path ends of an earlier one, so the report comes
 # first.
@@ -104,8 +109,7 @@ proc owner {pin} {
 # Where the delay goes
 #------------------------------------------------------------------------------
 
-# Recovery and removal checks are left out.
-set roles [expr {$check eq "setup" ? {setup {output setup}} : {hold {output hold}}}]
+set roles [dict get {setup {setup {output setup}} hold {hold {output hold}} recovery recovery removal removal} $check]
 
 set rows {}
 foreach end $ends {
@@ -121,7 +125,11 @@ foreach end $ends {
             lappend found {*}[dict get $reported $key]
         }
     }
-    set found [lsearch -all -inline -not -regexp $found {\((recovery|removal) check}]
+    if {$check in {setup hold}} {
+        set found [lsearch -all -inline -not -regexp $found {\((recovery|removal) check}]
+    } else {
+        set found [lsearch -all -inline -regexp $found "\\($check check"]
+    }
 
     # Paths from one start to one end in two groups differ in slack.
     if {[llength $found] > 1} {
@@ -157,7 +165,7 @@ foreach end $ends {
     set uncertainty     [labelled $capture {clock uncertainty} delay]
     set library         [labelled $capture {library \w+ time} delay]
     set output_delay    [expr {-[labelled $capture {output external delay} delay]}]
-    if {$check eq "setup"} {
+    if {$late} {
         set uncertainty [expr {-$uncertainty}]
         set library     [expr {-$library}]
     }
@@ -187,7 +195,7 @@ foreach end $ends {
     set slack [get_property $end slack]
 
     # The parts must add up to the reported slack.
-    if {$check eq "setup"} {
+    if {$late} {
         set total [expr {$capture_edge - $launch_edge + $skew - $uncertainty - $library - $data - $ports}]
     } else {
         set total [expr {$data + $ports - $skew - $uncertainty - $library}]
@@ -200,7 +208,9 @@ foreach end $ends {
     lappend rows [list $mode $slack $depth $cell $wire $skew $uncertainty $library $ports \
                       [get_full_name $start_pin] [get_full_name $end_pin]]
 }
-if {![llength $rows]} {
+# The constraints set no hold requirement from the reset pins, which drive
+# the flops directly in scan_mode, so a mode may have no removal check.
+if {![llength $rows] && $check ne "removal"} {
     error "worst_paths: no $check path in mode $mode"
 }
 
@@ -210,8 +220,12 @@ if {![llength $rows]} {
 
 set rows [lrange [lsort -real -index 1 $rows] 0 [expr {$count - 1}]]
 
-puts "$check, mode $mode, $corner corner ($cells), parasitics [file tail $::env(PATHS_SPEF)]"
-puts [path_table $rows]
+if {[llength $rows]} {
+    puts "$check, mode $mode, $corner corner ($cells), parasitics [file tail $::env(PATHS_SPEF)]"
+    puts [path_table $rows]
+} else {
+    puts "$check, mode $mode, $corner corner: no removal check is constrained"
+}
 
 if {[info exists ::env(PATHS_ROWS)]} {
     write_path_rows $::env(PATHS_ROWS) $rows
