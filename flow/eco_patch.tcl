@@ -78,6 +78,7 @@ set scan_masters {
 }
 
 set new_nets [dict create]
+set reused   [dict create]
 set reference_register ""
 
 proc new_net {name} {
@@ -121,11 +122,8 @@ proc port_net {name} {
     return $net
 }
 
-# A signal that repair has spread over a buffer tree is taken from the net of
-# that tree with a free load nearest the reference register, to keep within
-# the fanout limit of 8.
-proc tree_net {net} {
-    global reference_register
+# Net at the root of the buffer tree that a net belongs to
+proc tree_root {net} {
     while 1 {
         set driver ""
         foreach iterm [$net getITerms] {
@@ -133,7 +131,9 @@ proc tree_net {net} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "" || ![is_buffer $driver]} break
+        if {$driver eq "" || ![is_buffer $driver]} {
+            return $net
+        }
         set input ""
         foreach iterm [$driver getITerms] {
             if {[$iterm isInputSignal]} {
@@ -142,6 +142,14 @@ proc tree_net {net} {
         }
         set net $input
     }
+}
+
+# A signal that repair has spread over a buffer tree is taken from the net of
+# that tree with a free load nearest the reference register, to keep within
+# the fanout limit of 8.
+proc tree_net {net} {
+    global reference_register
+    set net [tree_root $net]
     lassign [$reference_register getLocation] x0 y0
     set best ""
     set best_distance 1e18
@@ -193,6 +201,9 @@ proc resolve {ref} {
             return $net
         }
         net {
+            if {[dict exists $::reused $ref]} {
+                return [dict get $::reused $ref]
+            }
             if {[regexp {^_[0-9]+_$} $name]} {
                 return [new_net "${prefix}_net[string trim $name _]"]
             }
@@ -304,8 +315,34 @@ foreach entry $eco_registers {
     }
 }
 
-set added_gates {}
+# An inverter of a register output that the layout already has serves in
+# place of a new one, which would add a load to a register whose net may
+# have no free load left.
+set copied_gates {}
 foreach entry $eco_gates {
+    lassign $entry name master pins
+    if {[string match sg13g2_inv_* $master] && [string match out:* [dict get $pins A]]} {
+        set found ""
+        foreach iterm [[resolve [dict get $pins A]] getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match sg13g2_inv_* [[$inst getMaster] getName]]} continue
+            set output [output_net $inst]
+            if {$output ne "NULL" && [input_loads $output] < 8} {
+                set found $output
+                break
+            }
+        }
+        if {$found ne ""} {
+            dict set reused [dict get $pins Y] $found
+            puts $log "inverter reused   [$inst getName] for $name, net [$found getName]"
+            continue
+        }
+    }
+    lappend copied_gates $entry
+}
+
+set added_gates {}
+foreach entry $copied_gates {
     lassign $entry name master pins
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "${prefix}_gate[string trim $name _]"]
     lappend added_gates $inst
@@ -314,13 +351,40 @@ foreach entry $eco_gates {
     }
 }
 
+# A register of the layout keeps a pin whose net already belongs to the
+# tree that the reference names, such as its reset.
+proc same_tree {iterm ref} {
+    global registers
+    set present [$iterm getNet]
+    if {$present eq "NULL"} {
+        return 0
+    }
+    lassign [split $ref :] kind name
+    switch $kind {
+        port {
+            set wanted [port_net $name]
+        }
+        in {
+            lassign [split $name /] base pin
+            set wanted [[[dict get $registers $base] findITerm $pin] getNet]
+        }
+        default {
+            return 0
+        }
+    }
+    expr {[tree_root $present] eq [tree_root $wanted]}
+}
+
 foreach entry $eco_registers {
     lassign $entry name master pins
     set inst [dict get $registers [regsub {\$_[A-Z0-9_]+_$} $name ""]]
     dict for {pin ref} $pins {
-        if {$pin ne "Q"} {
-            connect $inst $pin $ref
+        if {$pin eq "Q"} continue
+        if {[lsearch -exact $added_registers $inst] < 0 && [same_tree [$inst findITerm $pin] $ref]} {
+            puts $log "pin kept          [$inst getName]/$pin [[[$inst findITerm $pin] getNet] getName]"
+            continue
         }
+        connect $inst $pin $ref
     }
 }
 
@@ -328,26 +392,28 @@ foreach entry $eco_registers {
 # Scan: new registers join the reference register's chain after it
 #------------------------------------------------------------------------------
 
-set scan_enable [[$reference_register findITerm SCE] getNet]
-set chain_net   [[$reference_register findITerm Q] getNet]
-set successors  [lmap iterm [$chain_net getITerms] {
-    expr {[[$iterm getMTerm] getName] eq "SCD" ? $iterm : [continue]}
-}]
-if {[llength $successors] != 1} {
-    error "eco: [$reference_register getName] feeds [llength $successors] scan inputs"
+if {[llength $added_registers]} {
+    set scan_enable [[$reference_register findITerm SCE] getNet]
+    set chain_net   [[$reference_register findITerm Q] getNet]
+    set successors  [lmap iterm [$chain_net getITerms] {
+        expr {[[$iterm getMTerm] getName] eq "SCD" ? $iterm : [continue]}
+    }]
+    if {[llength $successors] != 1} {
+        error "eco: [$reference_register getName] feeds [llength $successors] scan inputs"
+    }
+    set successor [lindex $successors 0]
+    $successor disconnect
+    set previous $chain_net
+    foreach inst $added_registers {
+        [$inst findITerm SCE] connect $scan_enable
+        [$inst findITerm SCD] connect $previous
+        lappend changed_nets $scan_enable $previous
+        set previous [[$inst findITerm Q] getNet]
+    }
+    $successor connect $previous
+    lappend changed_nets $chain_net $previous
+    puts $log "scan chain        [$reference_register getName] -> [join [lmap inst $added_registers { $inst getName }] { -> }] -> [[$successor getInst] getName]"
 }
-set successor [lindex $successors 0]
-$successor disconnect
-set previous $chain_net
-foreach inst $added_registers {
-    [$inst findITerm SCE] connect $scan_enable
-    [$inst findITerm SCD] connect $previous
-    lappend changed_nets $scan_enable $previous
-    set previous [[$inst findITerm Q] getNet]
-}
-$successor connect $previous
-lappend changed_nets $chain_net $previous
-puts $log "scan chain        [$reference_register getName] -> [join [lmap inst $added_registers { $inst getName }] { -> }] -> [[$successor getInst] getName]"
 
 #------------------------------------------------------------------------------
 # Gates left without loads
