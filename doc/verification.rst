@@ -18,7 +18,24 @@ valid and data held until ready, samples at least 8 cycles apart, the
 request latency of at most 10 cycles while ``est_tready`` is high, and no
 request accepted behind a flagged request for the stored symbol (its tag
 equal to that of the last P2 symbol taken) until the next P2 symbol's
-``car_tlast`` has been taken. The runs are listed in the following table.
+``car_tlast`` has been taken.
+
+The testbench of ECO 2 adds the rule of interface specification 4.2 and 4.3
+for the carrier port: ``car_tready`` is never high between symbols while the
+pair store is READY and a decode result is held. The ports show both only in
+part, so the assertion flags a cycle only where both are certain. The store
+counts as READY in a cycle with ``req_ready`` high. It also counts as READY
+up to cycle f + n + 2 after a request of n beats taken in cycle f, where the
+case expects every beat from the store and the last one is not zero, so that
+no timeout can cut it. The read of that last beat issues no earlier
+(specification 8.2), and the release waits for it. A decode result leaves on
+``p1_stb`` two cycles after the decoder passes it to the P2 front end
+(measured on the RTL), so it counts as held from the cycle before its
+``p1_stb`` until two cycles before the ``p1_stb`` of the next detection or
+failed decode.
+Each cycle is judged two cycles late, once those strobes are known.
+
+The runs are listed in the following table.
 
 ================================ ===================================================================
 Run                              Adds
@@ -40,7 +57,8 @@ Run                              Adds
                                  K\ :sub:`max`, store timeouts, a one-beat and a three-beat P2 symbol
 ``protocol +stall=1 +seed=5``    the same under stalls
 ``review``                       seven directed tests of the pair store, the ring and the core reset
-                                 (section 2)
+                                 (section 2), and in the testbench of ECO 2 the first beat after a
+                                 decode result
 ================================ ===================================================================
 
 The review findings map to these runs as ``doc/design_review.rst`` gives.
@@ -81,6 +99,11 @@ ring reset (3, 4.6)  reset alone, an update without a shift, then a   it are the
 Cut symbol (4.6)     core reset after 10 beats of part A, the other   no decode result, ``car_error`` and
                      246 after it with ``car_tlast``                  ``core_reset`` set, then a new P1 and its part A
                                                                       decode as usual
+First beat after a   a P2 symbol held READY, a detection, a decode,   each decoded symbol is admitted with l = 0, its
+decode result (4.2,  and the next P2 symbol offered from 5 cycles     estimates and the next symbol's (l = 1) are the
+4.3, specification   before to 2 after the decode result's            model's, ``p2_dropped`` is set only after a
+6.5), ECO 2          ``p1_stb``, while a release or a timeout frees   failed decode, and ``car_tready`` keeps the rule
+                     the store near it (36 points)                    of section 1
 ==================== ================================================ ================================================
 
 Each test was seen to fail once on a bad design. The timeout cut and late
@@ -105,6 +128,32 @@ Crossing word cleared by the ring reset        store still READY after 2065 cycl
                                                either word (reset 50 ns after the update)
 Symbol state kept through a core reset         status read 0 is 0080, expected 0084
 ============================================== ===================================================================
+
+The first beat test runs after the seven, in a case of its own
+(``first_beat``), and covers finding F14. Its 36 points move the release
+request from 10 cycles to 1 cycle before the decode result's ``p1_stb``, and
+the timeout from 8 cycles before to 1 cycle after it, so that the store
+becomes EMPTY from before the decoder's report to a few cycles after the
+result is held. On the RTL of release 1.1 the review run stops at the second
+point with "car_tready high between symbols in cycle 298214 before request 3
+of cycle 298211 can have released the store, while the decode result of cycle
+298215 is held". Its 27 groups of points, each run alone on that RTL, failed
+15 times: 14 at the assertion, and 11 in a copy of the testbench without it,
+at the test's own checks, such as "P2 symbol after the decode result of point
+1 not admitted: its first beat was taken at P-1 and the store is not READY 64
+cycles after its last beat". In 10 of the other groups the store is EMPTY by
+the first cycle in which the result is held. In the last two (release request
+taken 5 cycles, and timeout due 3 cycles, before ``p1_stb``) release 1.1
+takes the beat one cycle before the store is EMPTY but still admits the
+symbol with the right l, which the ports cannot tell from a store that is
+EMPTY one cycle earlier. The fault ``p2_ready_1p1`` puts back the decoder of
+release 1.1, which is the whole RTL change of ECO 2, and fails with the same
+message. The fault ``p2_ready_late`` lets the P2 front end of
+ECO 2 see the decode result one cycle late, which moves the early
+``car_tready`` to the cycle of ``p1_stb``. The review run then fails at the
+21st point (release request taken 3 cycles before ``p1_stb``) with "car_tready
+high between symbols in cycle 608393 before request 94 of cycle 608390 can
+have released the store, while the decode result of cycle 608393 is held".
 
 In the testbench of ECO 1, which its patches give, the ``ring_reset`` run ends
 with a sweep of each reset across both ring transfers (interface specification
@@ -266,6 +315,15 @@ and never rerun a flow stage.
   33 timeouts.
 - The tags of part A are left at zero, so that part A ignores its tag is not
   checked.
+- The ``car_tready`` rule of the testbench of ECO 2 does not judge the cycles
+  in which the store is not EMPTY yet but the ports no longer show it READY:
+  2 cycles after ``req_ready`` falls at a timeout, and 1 cycle between the
+  earliest issue of a release request's last read and the release, in the
+  RTL of ECO 2. A decode result whose ``p1_stb`` waits behind a detection in
+  the result queue counts as held one cycle late. The first beat test covers
+  those windows only through the admission and l of the symbol, so a first
+  beat taken there one cycle early but still admitted passes, as on release
+  1.1 at two of its points.
 - The exact cycle on which ``smp_in_ready`` and ``car_tready`` first rise
   after a reset is checked only against the bounds that the interface gives.
 - The model's standard figures were typed from secondary sources, because the

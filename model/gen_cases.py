@@ -55,6 +55,8 @@ OP_REQS_CUT   = 0x11
 OP_REQS_NEAR  = 0x12
 OP_RING_RACE  = 0x13
 OP_RING_UPD   = 0x14
+OP_ZEROS      = 0x15
+OP_FIRST_BEAT = 0x16
 
 # status bits, ring bits [47:32]
 STATUS_P2_DROPPED    = 1 << 0
@@ -192,6 +194,24 @@ class Case:
 
     def wait_smp(self, count):
         self.op(OP_WAIT_SMP, count)
+
+    def zeros(self, count):
+        # zero samples of the testbench's own, which leave as zeros
+        self.op(OP_ZEROS, count)
+
+    def first_beat(self, part_words, symbol_words, result, beat_offset, event=0, event_offset=0,
+                   release=None):
+        """Part A timed for its decode result, then the P2 symbol, and with a
+        release the request (request, pairs, kmax, tag), answered in the phase."""
+        self.streams["car"] += self.tagged(part_words) + self.tagged(symbol_words)
+        self.expect_p1([result.p1_word])
+        if release is not None:
+            request, pairs, kmax, tag = release
+            request = dataclasses.replace(request, tag=tag)
+            beats, lasts, _ = model.interpolate(pairs, kmax, [request], tag)
+            self.streams["req"].append(request.word)
+            self.streams["est"] += [model.est_word(b, last) for b, last in zip(beats, lasts)]
+        self.op(OP_FIRST_BEAT, (event << 22) | ((event_offset & 0xFF) << 8) | (beat_offset & 0xFF))
 
     def read_status(self, mask):
         self.streams["status"].append(mask)
@@ -1118,6 +1138,129 @@ def case_review(steps=REVIEW_STEPS):
         step(case, receiver, rng)
     case.write()
 
+
+# ============================================================================
+# First beat after a decode result
+# ============================================================================
+
+EVENT_NONE, EVENT_RELEASE, EVENT_TIMEOUT = 0, 1, 2
+FIRST_BEAT_TIMEOUT = 24
+FIRST_BEAT_OFFSET = 0
+
+# Points as (decoded, first beat offset, event, event offset). The offsets
+# are cycles from the p1_stb of the decode result (P), which comes three
+# cycles after the decoder's report. In the RTL of ECO 2 the store is EMPTY
+# 5 cycles after the release request is taken and 3 cycles after the timeout
+# is due. A failed decode ahead of a decoded one shares its detection, and
+# without an event it leaves the store READY.
+FIRST_BEAT_POINTS = tuple(
+    [point for offset in range(-4, 3)
+     for point in ((False, offset, EVENT_NONE, 0), (True, offset, EVENT_RELEASE, -4))]
+    + [(True, -5, EVENT_RELEASE, offset) for offset in (-10, -8, -7, -6, -5, -4, -3, -1)]
+    + [(False, -5, EVENT_RELEASE, -4), (True, -5, EVENT_NONE, 0)]
+    + [(True, -5, EVENT_TIMEOUT, offset) for offset in (-8, -6, -5, -4, -3, -2, -1, 1)]
+    + [(True, offset, EVENT_TIMEOUT, -1) for offset in (-1, 0)]
+    + [(False, -5, EVENT_TIMEOUT, -2), (True, -1, EVENT_NONE, 0)]
+)
+
+
+def first_beat_symbol(receiver, rng, h1, h2):
+    symbol = receiver.p2_symbol(1024)
+    beats = p2_symbol(rng, 1024, False, 0 if symbol is None else symbol, FIRST_BEAT_OFFSET, h1, h2)
+    tuser = model.p2_tuser(1024, False)
+    pairs = None if symbol is None else model.p2_pairs(beats, tuser, FIRST_BEAT_OFFSET, symbol)
+    return model.car_words(beats, tuser), pairs
+
+
+def first_beat_requests(case, pairs, release):
+    kmax = 852
+    case.requests([model.Request(0, 3), model.Request(6 * 71 + 1, 2),
+                   model.Request(kmax - 11, 3, release)], pairs, kmax)
+    case.wait_est()
+
+
+def case_first_beat():
+    """A P2 symbol held READY while a new P1 is detected and decoded, with
+    the next first beat offered around the decode result and the store freed
+    by a release or a timeout near it."""
+    rng = np.random.default_rng(110)
+    case = Case("first_beat")
+    receiver = Receiver()
+    kmax = 852
+    h1, h2 = channel(rng, 1024, kmax), channel(rng, 1024, kmax)
+    timeout = 0
+    case.ring([ring_word(thresh=0, timeout=timeout)])
+
+    # A detection clears the result ahead of every point that follows a
+    # decoded one. They come every 3,072 zero samples, the first after 1,024.
+    needed = 1 + sum(1 for point in FIRST_BEAT_POINTS[:-1] if point[0])
+    zeros = np.zeros((1024 + (needed - 1) * 3072, 2), dtype=np.int64)
+    detections = model.run_samples(zeros, 0).detections
+    assert [d.declared for d in detections] == [1023 + 3072 * i for i in range(needed)]
+    case.zeros(1023)
+
+    # a decoded symbol in the store
+    spectrum = p1a_spectrum(rng, FIRST_BEAT_OFFSET, s2=S2_OF_SIZE[1024])
+    result = model.p1_decode(spectrum)
+    assert result.ok and result.offset == FIRST_BEAT_OFFSET
+    receiver.decode(result)
+    case.beats(p1a_words(spectrum))
+    case.wait_p1([result.p1_word])
+    words, pairs = first_beat_symbol(receiver, rng, h1, h2)
+    case.beats(words)
+    first_beat_requests(case, pairs, False)
+    case.read_status(STATUS_DECODED)
+    stored = (pairs, case.tag)
+
+    events = 0
+    for decoded, beat_offset, event, event_offset in FIRST_BEAT_POINTS:
+        wanted = FIRST_BEAT_TIMEOUT if event == EVENT_TIMEOUT else 0
+        if wanted != timeout:
+            timeout = wanted
+            case.ring([ring_word(thresh=0, timeout=timeout)])
+        if receiver.held is not None:
+            detection = detections.pop(0)
+            case.zeros(1)
+            case.wait_p1([detection.p1_word])
+            receiver.detection()
+            if detections:
+                case.zeros(3071)
+            events |= STATUS_DETECTED
+        assert stored is not None or event == EVENT_NONE
+        assert stored is None or event != EVENT_NONE or not decoded
+
+        if decoded:
+            spectrum = p1a_spectrum(rng, FIRST_BEAT_OFFSET, s2=S2_OF_SIZE[1024])
+        else:
+            spectrum = noise_spectrum(rng)
+        result = model.p1_decode(spectrum)
+        assert result.ok == decoded
+        receiver.decode(result)
+        words, pairs = first_beat_symbol(receiver, rng, h1, h2)
+        release = None
+        if event == EVENT_RELEASE:
+            release = (model.Request(0, 1, True), stored[0], kmax, stored[1])
+        case.first_beat(p1a_words(spectrum), words, result, beat_offset, event, event_offset, release)
+        if event != EVENT_NONE:
+            stored = None
+        events |= STATUS_STORE_TIMEOUT if event == EVENT_TIMEOUT else 0
+        if decoded:
+            events |= STATUS_DECODED
+            first_beat_requests(case, pairs, True)
+            words, pairs = first_beat_symbol(receiver, rng, h1, h2)
+            case.beats(words)
+            first_beat_requests(case, pairs, False)
+            stored = (pairs, case.tag)
+        else:
+            events |= STATUS_DECODE_FAIL | STATUS_P2_DROPPED
+        case.read_status(events)
+        events = 0
+
+    assert not detections
+    case.status(0)
+    case.write()
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     case_workload()
@@ -1128,6 +1271,7 @@ def main():
     case_ring_reset()
     case_ring()
     case_review()
+    case_first_beat()
     return 0
 
 
