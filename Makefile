@@ -386,8 +386,9 @@ PROJECT_CHECKS ?= check-floorplan check-scan check-xprop check-clock
 signoff: $(GDS)/psync.gds handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT); verdict=$$?; \
 	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS); checks=$$?; \
-	$(MAKE) --no-print-directory eco1-signoff; eco=$$?; \
-	test $$verdict -eq 0 && test $$checks -eq 0 && test $$eco -eq 0
+	$(MAKE) --no-print-directory eco1-signoff; eco1=$$?; \
+	$(MAKE) --no-print-directory eco2-signoff; eco2=$$?; \
+	test $$verdict -eq 0 && test $$checks -eq 0 && test $$eco1 -eq 0 && test $$eco2 -eq 0
 
 check-floorplan: $(DEFS)/2_floorplan.def $(DEFS)/3_place.def
 	CHECK_STAGE=floorplan CHECK_DEF=$(DEFS)/2_floorplan.def $(CHECK_CMD)
@@ -563,6 +564,8 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)
 	$(MAKE) --no-print-directory eco1-source
 	signoff run $(ECO1_CONFIG) -j $(THREADS) --only lock,design,bench --out $(CI_OUT)-eco1
+	$(MAKE) --no-print-directory eco2-source
+	signoff run $(ECO2_CONFIG) -j $(THREADS) --only lock,design,bench --out $(CI_OUT)-eco2
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-flow check-flow-selftest
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-selftest

@@ -160,6 +160,11 @@ testbenches and the flow. They are listed with the same columns.
      - high
      - ECO 1: the ring's side of the status handshake is also cleared by ``rst_n``, through a ``ring_clk`` reset synchronizer that asserts at once, so no acknowledge outlives the request it answers, for any clock ratio (specification 9, interface 4.6). The configuration handshake across a ring reset relies on ``core_clk`` being faster than ``ring_clk``, which is now stated. Patched onto the release layout (run R09).
      - bench ``ring_reset`` of ECO 1 (both resets swept across both transfers); planted fault ``status_handshake_1p0``
+   * - F14
+     - Between symbols ``car_tready`` follows the P2 front end's choice, which reads its registered ``result_held``. The decoder raised ``buffer_free`` and ``dec_stb`` in the same cycle after its REPORT state (r + 1), and ``result_held`` rose only at r + 2, so the front end saw a free buffer and no result at r + 1 and raised ``car_tready`` at r + 2 with the store still READY. A P2 symbol of the last frame in the store (no release, no timeout), a new P1 detected and decoded, and the first beat of the new frame's first P2 symbol held on the port while the decoder runs: the beat was taken at r + 2, the symbol was dropped with ``p2_dropped`` set, and every later symbol of the frame took an l one too low, so the next admitted one came out with negated estimates (interface 4.2, specification 6.5).
+     - high
+     - ECO 2: the decoder shows the spectrum buffer free only from r + 2, once the front end holds the result (specification 5.5), so no first beat is taken between the result and its flag. The front end is unchanged. Fixing the front end instead (reading ``result_held``'s next value) was built and routed first: it needs a new 1.8 mm wire from the result flag to the carrier port's logic, and its crossing of the core reset tree took 0.08 ps from the scan recovery margin. The decoder's fix uses the existing ``buffer_free`` wire. Class search: see section 4. Patched onto the release 1.1 layout (run R10).
+     - bench ``review`` of ECO 2 (first beat test, 36 points, and the ``car_tready`` assertion in every run); planted faults ``p2_ready_1p1`` and ``p2_ready_late``
 
 3. Second plan review
 =====================
@@ -207,3 +212,73 @@ bench test. The outcome column says whether the design was changed.
      - high
      - Already handled: the rest arrives as a short part A, which is not decoded and sets ``car_error``. The rule is now stated for every symbol kind (interface 4.6).
      - bench ``review``
+
+4. Class search for finding F14
+===============================
+
+Finding F14 is a choice that reads a flag registered from another unit's
+strobe and so sees it one cycle late. Every place in the RTL of release 1.1
+where a ready, admission, grant or state change reads such a flag was read
+for the same fault, and the ones in the table below were also run in bounded
+formal probes of the units concerned (reduced symbol sizes, four-cycle
+timeout blocks, the SRAMs and the decoder's timing modelled, depth 24 to 60),
+which found F14 on release 1.1 and nothing else. A late flag that only
+errs on the safe side, such as the store showing EMPTY a cycle after a
+release, is not a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 12 18
+
+   * - Choice
+     - Why the late flag is safe
+     - Verdict
+     - Shown by
+   * - P2 front end, ``car_tready`` between symbols, against ``result_held``
+     - It was not: finding F14.
+     - fault, fixed
+     - probe, bench ``review``
+   * - the same, against ``buffer_free`` and ``store_empty`` falling
+     - ``buffer_claim`` and ``store_claim`` cover the cycles until the decoder and the store show what the front end started, down to the shortest aborted fill.
+     - safe
+     - probe
+   * - the same, against ``buffer_free`` and ``store_empty`` rising
+     - A late rise only delays the next first beat.
+     - safe
+     - probe
+   * - P2 front end, admission (``room``)
+     - A decode result cannot arrive in the cycle after a first beat, since the decoder was idle before it. A detection in that cycle drops the symbol, as specification 6.5 now states.
+     - safe
+     - probe
+   * - P2 front end, l and reference sign of the next symbol
+     - The cycle after a last beat is always idle, so the count of the symbol before is visible.
+     - safe
+     - probe
+   * - Decoder, part A intake, and the claims' release
+     - Part A starts only on an idle decoder; both units count the same 256 beats, so the claim always sees the decoder busy.
+     - safe
+     - probe; reading
+   * - P1 result queue
+     - Two words suffice while neither source strobes in two cycles running (interface 2.4 now states the spacing).
+     - safe
+     - probe
+   * - Interpolator, ``req_ready``, release and store ownership
+     - ``store_ready`` falls a cycle before the state changes, and the release waits for the last read.
+     - safe
+     - probe; faults ``release_hold_one_cycle`` and ``timeout_waits_for_reads``
+   * - Pair store, READY after the last write
+     - READY comes five cycles after the last write, and the first read four after that.
+     - safe
+     - probe
+   * - Derotator, ``smp_in_ready`` after a detection
+     - The sample in flight is counted, so the first decision that could pass reads the detector's flag.
+     - safe
+     - reading
+   * - Register ring, both handshakes, and the events into the status
+     - Each side waits on the other's synchronized level, and the events are pulses into sticky bits.
+     - safe
+     - reading
+
+Not read for this class: the datapaths, the ring under reset (finding F13
+covers it) and scan mode. A request taken in the last READY cycle before a
+timeout is answered with zeros, as interface 4.3 and 4.4 allow.

@@ -125,7 +125,9 @@ Kind    Bits      Meaning
 ======= ========= ================================================================
 
 A detection and a decode result that are due in the same cycle leave on two
-cycles, the decode result first.
+cycles, the decode result first. The queue behind ``p1_stb`` holds two words,
+which is enough because detections are at least 3,072 samples apart and
+decode results about 8,800 cycles apart.
 
 3. Register ring
 ================
@@ -180,7 +182,9 @@ A symbol begins on the first beat after ``car_tlast`` (or after reset). Its
 kind is decided by ``car_tuser`` of that beat. Between symbols, ``car_tready``
 is high only when the P1 spectrum buffer is free and the pair store is EMPTY or
 no decode result is held, so that the first beat can be taken whatever its
-kind. Within a symbol it follows the symbol's kind:
+kind. This holds from the first cycle after a decode too: a first beat that
+waits while the decoder runs is taken only once the store is EMPTY, unless
+the decode failed or a detection has cleared the result. Within a symbol it follows the symbol's kind:
 
 ============================ ==================================================
 Symbol                       car_tready

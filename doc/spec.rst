@@ -293,6 +293,9 @@ OFFSET_LANES   Passes  Cycles
 ============== ======= ============
 
 Part A of the next P1 symbol is not accepted until the decode has finished.
+The decoder shows the spectrum buffer free only from the cycle after it has
+passed its result to the P2 front end, so that a free buffer always comes
+with the result that goes with it (design review F14).
 
 6. P2 front end
 ===============
@@ -370,7 +373,9 @@ the next detection, or a failed decode. It admits N\ :sub:`P2` P2 symbols
 symbol with a P2 code that begins while a result is held takes the next l,
 also one that turns out malformed. A P2 symbol that arrives while no result
 is held, or after N\ :sub:`P2` symbols, is accepted at full rate and dropped,
-and the sticky status bit ``p2_dropped`` is set.
+and the sticky status bit ``p2_dropped`` is set. A detection in the cycle in
+which a P2 symbol's first beat is taken clears the result first, so that
+symbol is dropped too.
 
 6.6 Symbol sizes
 ----------------
