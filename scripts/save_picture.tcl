@@ -213,7 +213,11 @@ if {$view in {eco eco_zoom}} {
         set pixels 500
         set options [concat {*}[hide Layers/* Nets/* Instances/Physical/* Blockages/*]]
     } else {
-        gui::add_label [expr {[microns $x0] + 40}] [microns $y0] "ECO 1" "left center" white 14
+        # The ECO's cells carry its number in their prefix.
+        if {![regexp {^eco([0-9]+)_} [lindex $added 0] -> number]} {
+            error "save_picture: no ECO number in the name of [lindex $added 0]"
+        }
+        gui::add_label [expr {[microns $x0] + 40}] [microns $y0] "ECO $number" "left center" white 14
     }
 }
 
