@@ -31,3 +31,19 @@ psync-eco1,setup_slack_ns,1.14322
 psync-eco1,synth_cells,42751
 psync-eco1,timed_endpoints,48048
 psync-eco1,wire_length_um,2.76643e+06
+psync-eco2,bench_p1_decode_cycles,8819
+psync-eco2,bench_p2_symbol_cycles,6961
+psync-eco2,bench_req_latency_cycles,10
+psync-eco2,cell_area_um2,821698
+psync-eco2,core_area_um2,5.44041e+06
+psync-eco2,die_area_um2,5.54207e+06
+psync-eco2,excepted_endpoints,10442
+psync-eco2,exceptions,12
+psync-eco2,hold_slack_ns,0.118663
+psync-eco2,max_delays_ns,9.7
+psync-eco2,period_ns,9.708
+psync-eco2,power_mw,43.9777
+psync-eco2,setup_slack_ns,1.14322
+psync-eco2,synth_cells,42805
+psync-eco2,timed_endpoints,48048
+psync-eco2,wire_length_um,2.76657e+06
