@@ -30,8 +30,8 @@ Outline            2,627.52 x 2,109.24 um       5,542,070 um2
 Core               2,607.36 x 2,086.56 um       lower left corner at (10.08, 11.34)
 Rows               552 rows of 3.78 um          5,432 sites of 0.48 um
 SRAMs              eight                        three 512x64 and five 1024x64
-Placed cells       52,152                       run R09
-Cell area          821,666 um2                  run R09, SRAMs excluded
+Placed cells       52,156                       run R10
+Cell area          821,698 um2                  run R10, SRAMs excluded
 ================== ============================ ======================================
 
 The strip of about 10 um between the core and the outline holds no cells.
@@ -124,9 +124,9 @@ following table.
 ============================ ============ ============================
 Figure                       Value        Source
 ============================ ============ ============================
-Workload power               44.0 mW      run R09, typical corner
-Supply current               about 37 mA  run R09, at 1.2 V
-Static drop                  0.212 %      run R09
+Workload power               44.0 mW      run R10, typical corner
+Supply current               about 37 mA  run R10, at 1.2 V
+Static drop                  0.212 %      run R10
 Limit of the specification   3 %          per rail
 ============================ ============ ============================
 
@@ -153,20 +153,20 @@ The delays from the pin at the slow corner are given in the following table.
 =============================================== ================== ======= ==================================
 Figure                                          Value              Limit   Source
 =============================================== ================== ======= ==================================
-Mean clock arrival at the registers             1.664 ns                   run R09, sign-off
-Skew at the registers                           0.197 ns           0.6 ns  run R09, sign-off
-Registers on port paths, spread about the mean  0.064 ns                   run R09, sign-off port skew
-Largest insertion delay                         1.785 ns           2.7 ns  run R09, clock check
-Skew with the SRAM clock pins                   0.375 ns           0.6 ns  run R09, clock check
-SRAM clock pins ahead of their read registers   0.204 to 0.326 ns  0.4 ns  run R09, clock check
+Mean clock arrival at the registers             1.664 ns                   run R10, sign-off
+Skew at the registers                           0.197 ns           0.6 ns  run R10, sign-off
+Registers on port paths, spread about the mean  0.064 ns                   run R10, sign-off port skew
+Largest insertion delay                         1.785 ns           2.7 ns  run R10, clock check
+Skew with the SRAM clock pins                   0.375 ns           0.6 ns  run R10, clock check
+SRAM clock pins ahead of their read registers   0.204 to 0.326 ns  0.4 ns  run R10, clock check
 =============================================== ================== ======= ==================================
 
 Every port budget counts from the mean clock arrival at the block's
 registers, not from the pin. The chip's tree must therefore treat the
 ``core_clk`` pin as a sink with the block's latency, and balance the chip
 registers that exchange data with the block against the mean arrival of
-1.664 ns at the slow corner and 0.740 ns at the fast corner (run R09). The
-clock check of run R09 reads the hand-off extraction, which gives the
+1.664 ns at the slow corner and 0.740 ns at the fast corner (run R10). The
+clock check of run R10 reads the hand-off extraction, which gives the
 release 1.0 layout the same figures; the 1.730 and 0.368 ns of run R07 came
 from the flow's own final extraction. The block was timed with an
 sg13g2_buf_4 driving ``core_clk``, as on every input.
@@ -181,7 +181,7 @@ budgets count from its own mean arrival at the ring's registers. The
 configuration and status cross between the clocks by four-phase handshakes
 through two-flop synchronizers, and each crossing path is held to 9.7 ns.
 Its mean arrival at the ring's registers is 0.765 ns at the slow corner and
-0.352 ns at the fast corner (run R09, sign-off).
+0.352 ns at the fast corner (run R10, sign-off).
 
 4. Resets and start-up
 ======================
@@ -272,7 +272,7 @@ Chain  Clock      Input           Output           Flops                        
 7      ring_clk   ``scan_in[7]``  ``scan_out[7]``  every ring_clk flop                    132
 ====== ========== =============== ================ ====================================== =====
 
-The counts are those of the layout of run R09. The stitching step printed
+The counts are those of the layout of run R10. The stitching step printed
 them for release 1.0, and ECO 1 put its two new ``ring_clk`` flops into chain
 7 after ``u_ring.status_ack``. The modes are set by two pins, as the following
 table gives.
@@ -290,7 +290,7 @@ The chip must hold ``scan_mode`` and ``scan_en`` low in functional use. In
 the flops directly, so the tester must hold ``rst_n`` and ``ring_rst_n`` high
 while it shifts. Every clock gate is the kit's sg13g2_slgcp_1, whose test
 enable is driven by ``scan_en``, so every gated clock runs during shift. In both test modes every
-port has a budget of 16 ns against the 40 ns period. Run R09 met setup in
+port has a budget of 16 ns against the 40 ns period. Run R10 met setup in
 shift and capture by +1.820 ns (a recovery check from ``rst_n`` through the
 core reset tree, held to the resets' bound of 9.7 ns) and hold by +0.119 ns,
 and the project's shift check moved 64 bits through each of the eight chains
@@ -330,7 +330,7 @@ period with 0.3 ns of setup uncertainty. Those of the ring, and of
 change from the clock edge at the block's registers on, and an output changes
 no earlier than that edge. The resets have no budget but a bound of 9.7 ns
 from the pin. Every input was timed with an sg13g2_buf_4 driving it and every
-output with a load of 15 fF. At these budgets run R09 met setup by +1.143 ns
+output with a load of 15 fF. At these budgets run R10 met setup by +1.143 ns
 at the slow corner and hold by +0.119 ns at the fast corner.
 
 6.2 Timing models
@@ -351,7 +351,7 @@ count from the block's reference register, whose clock arrival is given
 after the table. The gap is the widest difference of any port, model less
 block. It leaves out the clock path that the block shares with the reference
 register, which a model cannot carry. The figures come from the layout of
-run R09. The models of release 1.1 also carry a setup arc of ``rst_n``
+run R10. The models of release 1.1 also carry a setup arc of ``rst_n``
 against ``ring_clk``, from the ring's new reset synchronizer; ``rst_n`` is
 asynchronous to both clocks, and the block holds its path to 9.7 ns.
 
@@ -391,10 +391,10 @@ given in the following table.
 ============================ ================================= ============
 Figure                       Value                             Run
 ============================ ================================= ============
-Workload power               44.0 mW                           R09
-Leakage, typical corner      15.3 uW                           R09
-Leakage, slow corner         79.3 uW                           R09 model
-Leakage, fast corner         35.4 uW                           R09 model
+Workload power               44.0 mW                           R10
+Leakage, typical corner      15.3 uW                           R10
+Leakage, slow corner         79.3 uW                           R10 model
+Leakage, fast corner         35.4 uW                           R10 model
 ============================ ================================= ============
 
 Glitches are not counted in the workload power. The leakage of the slow and
@@ -407,7 +407,7 @@ report at each corner with the SRAMs included.
 The chip must add the following, which the block does not hold:
 
 - Metal fill. The block's GDS has filler cells in its rows and no metal fill
-  on any layer, and the kit's density rules were not run on it (run R09).
+  on any layer, and the kit's density rules were not run on it (run R10).
   The chip's fill must cover the outline and meet the kit's density rules on
   the merged layout.
 - The TopMetal2 grid over the straps of section 2, with TopVia2 at every
@@ -424,7 +424,7 @@ The chip must add the following, which the block does not hold:
 8. Not checked
 ==============
 
-The block's sign-off passed on run R09. The following were not checked by it,
+The block's sign-off passed on run R10. The following were not checked by it,
 and each is left to the chip or to a later run:
 
 - Crosstalk. Timing used extracted parasitics with 5% derates, and no
@@ -435,8 +435,8 @@ and each is left to the chip or to a later run:
 - Metal density. The density rules were not run, and the block holds no
   metal fill.
 - The kit's extra DRC rules. The main sign-off configuration leaves them
-  out, as at a release. They were run apart on the GDS of ECO 1 (run record
-  R09, section 5).
+  out, as at a release. They were run apart on the GDS of ECO 2 (run record
+  R10, section 5).
 - Inside the SRAMs. DRC and LVS treat the kit's SRAMs as black boxes, whose
   pins and the spacing to their metal are checked.
 - Antenna effects across the block's edge. The block's antenna check sees
@@ -445,10 +445,10 @@ and each is left to the chip or to a later run:
 - SRAM timing corners. The kit gives the SRAMs' fast view at 1.32 V and
   -55 C only, while the standard cells' fast corner is at 1.32 V and -40 C.
   The flow and the hand-off fast model pair the two. The fast-corner hold
-  margin of +0.119 ns (run R09) lies on the enable of the P1 detector's
+  margin of +0.119 ns (run R10) lies on the enable of the P1 detector's
   sample line against the SRAM's hold requirement, so it rests on that view.
 - Trunk spacing. The routing check held the trunk's double-width nets to the
-  ordinary spacing, not to their rule's double spacing (run R09).
+  ordinary spacing, not to their rule's double spacing (run R10).
 - Crossings in the timing models. The hand-off Liberty models leave out the
   9.7 ns bounds between ``core_clk`` and ``ring_clk`` (section 6.2).
 - Scan function. The testbench holds ``scan_mode`` and ``scan_en`` low. Scan

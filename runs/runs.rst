@@ -24,6 +24,7 @@ R06   876af8a    sign-off    +0.430     0          +0.045     0          0      
 R07   7cb2cd0    sign-off    +1.143     0          +0.119     0          0        821,475        r07
 R08   5d6327b    release     +1.143     0          +0.119     0          0        821,475        r08
 R09   66ea3ed    ECO 1       +1.143     0          +0.119     0          0        821,666        r09
+R10   873a1e5    ECO 2       +1.143     0          +0.119     0          0        821,698        r10
 ===== ========== =========== ========== ========== ========== ========== ======== ============== =========
 
 R01 and R02 give the synthesized cell area, R03 and R04 the placed area with
@@ -38,4 +39,6 @@ sign-off's, the SRAM views with their load limit and buffers at the pins,
 on the RTL with the ring's reset values (finding F5). R08 is release 1.0:
 a clean checkout built with ``make signoff`` and judged with ``--release``,
 on the same layout as R07. R09 is ECO 1 (finding F13) patched onto R08's
-layout, judged by its own configuration, and release 1.1.
+layout, judged by its own configuration, and release 1.1. R10 is ECO 2
+(finding F14) patched onto R09's layout, judged the same way, and release
+1.2.

@@ -105,8 +105,8 @@ reason = "configuration and status words, held from the request until the acknow
 # -----------------------------------------------------------------------------
 
 # The kit's extra rules take 80 minutes on this die and are left out of a
-# release run above 10,000 cells; they ran clean apart on the layouts of R03,
-# R06 and R07, whose GDS the release repeats.
+# release run above 10,000 cells; they ran clean apart on the GDS of ECO 2
+# (run R10), as on those of R03, R06, R07 and ECO 1 before it.
 [decks]
 extra_rules = false
 
