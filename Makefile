@@ -380,15 +380,12 @@ early: $(DEFS)/3_place.def
 # The project's own checks, which the sign-off command does not make
 PROJECT_CHECKS ?= check-floorplan check-scan check-xprop check-clock
 
-# Every stage to GDS, the whole sign-off run, then the project's checks, for
-# release 1.0 and then for each ECO on its layout. The checks run even where
-# sign-off fails, and the target fails if any part does.
+# Every stage to GDS, the whole sign-off run, then the project's checks. The
+# checks run even where sign-off fails, and the target fails if any part does.
 signoff: $(GDS)/psync.gds handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT); verdict=$$?; \
 	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS); checks=$$?; \
-	$(MAKE) --no-print-directory eco1-signoff; eco1=$$?; \
-	$(MAKE) --no-print-directory eco2-signoff; eco2=$$?; \
-	test $$verdict -eq 0 && test $$checks -eq 0 && test $$eco1 -eq 0 && test $$eco2 -eq 0
+	test $$verdict -eq 0 && test $$checks -eq 0
 
 check-floorplan: $(DEFS)/2_floorplan.def $(DEFS)/3_place.def
 	CHECK_STAGE=floorplan CHECK_DEF=$(DEFS)/2_floorplan.def $(CHECK_CMD)
@@ -562,10 +559,6 @@ CI_OUT := build/signoff/ci
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)
-	$(MAKE) --no-print-directory eco1-source
-	signoff run $(ECO1_CONFIG) -j $(THREADS) --only lock,design,bench --out $(CI_OUT)-eco1
-	$(MAKE) --no-print-directory eco2-source
-	signoff run $(ECO2_CONFIG) -j $(THREADS) --only lock,design,bench --out $(CI_OUT)-eco2
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-flow check-flow-selftest
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-selftest
@@ -709,5 +702,3 @@ check-views-selftest:
 # Engineering changes on the released layout
 #==============================================================================
 
-include eco/eco1.mk
-include eco/eco2.mk

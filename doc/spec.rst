@@ -653,7 +653,12 @@ from a report, a review or a failing test, named in its commit message. Two
 such changes followed. The first, for review findings R14 and R15 (commit
 0219bde: P2 symbol tags and zero beats after a store timeout), added four
 ``car_tuser`` pins. The second, for finding F5, gives the ring chain's
-configuration bits the core's reset values. Neither changed the outline. The
+configuration bits the core's reset values. Neither changed the outline.
+Releases 1.1 and 1.2 corrected findings F13 and F14 by layout changes on the
+release 1.0 database, and release 2.0 takes both into the RTL: the ring's
+half of the status handshake is cleared by a core reset through a
+``ring_clk`` synchronizer (F13), and the decoder shows the spectrum buffer
+free only from the cycle after ``dec_stb`` (F14). Neither adds a pin. The
 outline that 46% starting utilization at 1.25:1 gives for the frozen RTL is
 the following.
 

@@ -294,6 +294,7 @@ module psync #(
     .scan_mode      (scan_mode),
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .rst_pin_n      (rst_n),
     .cfg_thresh     (cfg_thresh),
     .cfg_timeout    (cfg_timeout),
     .cfg_loop_en    (cfg_loop_en),

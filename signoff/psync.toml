@@ -147,6 +147,25 @@ name  = "chain_reset_cleared"
 patch = "tests/faults/chain_reset_cleared.patch"
 fails = "bench:run/test=review"
 
+# The release 1.0 ring handshake (finding F13), which the ring reset sweep
+# must catch
+[[fault]]
+name  = "status_handshake_1p0"
+patch = "tests/faults/status_handshake_1p0.patch"
+fails = "bench:run/test=ring_reset"
+
+# The release 1.1 decoder, and a front end that sees the decode result a
+# cycle late (finding F14), which the first beat test must catch
+[[fault]]
+name  = "p2_ready_1p1"
+patch = "tests/faults/p2_ready_1p1.patch"
+fails = "bench:run/test=review"
+
+[[fault]]
+name  = "p2_ready_late"
+patch = "tests/faults/p2_ready_late.patch"
+fails = "bench:run/test=review"
+
 # The project's own checks, each on one damaged input
 [[fault]]
 name    = "ring_status_unreset"
