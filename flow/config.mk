@@ -76,7 +76,7 @@ export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
 export PLACE_DENSITY         = 0.65
 
 # Chains are stitched by location once the cells have their first places.
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 
 #------------------------------------------------------------------------------
 # Routing
