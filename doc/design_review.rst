@@ -165,6 +165,16 @@ testbenches and the flow. They are listed with the same columns.
      - high
      - ECO 2: the decoder shows the spectrum buffer free only from r + 2, once the front end holds the result (specification 5.5), so no first beat is taken between the result and its flag. The front end is unchanged. Fixing the front end instead (reading ``result_held``'s next value) was built and routed first: it needs a new 1.8 mm wire from the result flag to the carrier port's logic, and its crossing of the core reset tree took 0.08 ps from the scan recovery margin. The decoder's fix uses the existing ``buffer_free`` wire. Class search: see section 4. Patched onto the release 1.1 layout (run R10).
      - bench ``review`` of ECO 2 (first beat test, 36 points, and the ``car_tready`` assertion in every run); planted faults ``p2_ready_1p1`` and ``p2_ready_late``
+   * - F15
+     - Pair m is the half sum and half difference of pilots 6m and 6m + 3, so it measures the channel about carrier 6m + 1.5, but the interpolator placed it on carrier 6m. The specification held the rule, so the model and the RTL shared it and the bit-exact bench could not see it, and the model's own channel test spread its paths over N/256 only. 8K normal mode, MISO, second transmitter silent, no noise, one path delayed N/64 (128 samples): at carrier 600 the first transmitter's estimate was (-996, -739) against a true (-885.8, -885.8), a turn of 8.4 degrees and an error of 14.7%, and the error over the symbol was 15.0% rms (3.7% at N/256, 31% at N/32).
+     - high
+     - Pair m is placed on carrier 6m + 2, half a carrier above its centre, and the last pair (K\ :sub:`max` and K\ :sub:`max` - 3) on K\ :sub:`max` - 1. Carriers 0 to 2 take pair 0 alone, f steps by two between the last two pairs, and the top two carriers take the last pair alone (specification 8.1). Specification, model and RTL changed together, and the bench vectors were generated again. The case now gives (-803, -881) at carrier 600, 2.7 degrees and 6.6%, and 6.3% rms. Carrier 6m + 1 gives the same error within 0.01 points, and 6m + 2 keeps the carrier's parity in the interpolator's division. The leakage of one transmitter's slope into the other's estimate (14.3% rms at N/64) comes from the half difference and stays. Specification 8.3 derives both errors against delay, and the integration notes give them to the chip.
+     - model test ``test_estimates_against_delay`` (one path at N/256, N/64 and N/32 in 1K, 8K and 32K extended, each transmitter alone, against the bounds of specification 8.3), which fails on release 1.2 with "1K, delay N/256, transmitter 1: error 3.68%, bound 1.5%"; model test ``test_edge_carriers``; every bench run with estimates, on the new vectors (the RTL of release 1.2 fails all ten of them, for example "estimate beat 2 (request 1, beat 0) differs" at carrier 6,808 in ``protocol``)
+   * - F16
+     - ``p1_thresh`` 0, ``loop_en`` 1, silent input. The detection's product P is zero, the CORDIC took its negative branch at every step and gave theta = -18,182, and the loop loaded the frequency word with -1,163,648 (-0.277 of a P1 carrier, about -2.5 kHz), which the next real P1 had to remove.
+     - low
+     - A zero P gives theta = 0, so such a detection leaves F unchanged (specification 4.6). Specification, model and RTL changed together, and the bench vectors were generated again.
+     - model test ``test_zero_vector_offset``, which fails on release 1.2 with "silent input gives theta -18182 and frequency word -1163648"; bench ``ring`` (a detection on zero samples with threshold 0 and the loop on, then a tone that must leave unchanged), which fails on the RTL of release 1.2 with "frequency word moved by a detection on silent input"; P1 results of the zero detections in bench ``review`` (first beat case)
 
 3. Second plan review
 =====================

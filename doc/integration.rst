@@ -453,3 +453,40 @@ and each is left to the chip or to a later run:
   9.7 ns bounds between ``core_clk`` and ``ring_clk`` (section 6.2).
 - Scan function. The testbench holds ``scan_mode`` and ``scan_en`` low. Scan
   was checked only by the shift through every chain of section 5.
+
+9. Channel estimates
+====================
+
+Each estimate beat gives both transmitters' responses, interpolated between
+pilot pairs (specification, section 8). A path delayed from the start of the
+FFT window turns the channel from carrier to carrier, and the estimate of
+each transmitter then has two errors: its own channel's interpolation error,
+and a leakage of the other transmitter's channel. The leakage comes from the
+half sum and half difference of each pilot pair, which separate the two
+transmitters. The following table gives both for one path, relative to its
+amplitude, as the specification derives them (section 8.3) for the inside
+of a symbol without noise. The model test ``test_estimates_against_delay``
+measures 1K, 8K and 32K at N/256, N/64 and N/32 within 0.03 points of these
+figures.
+
+========= ========== ============ ======================
+Delay     Own error  Leakage      Own error, release 1.2
+========= ========== ============ ======================
+N/1024    0.31%      0.92%        0.92%
+N/512     0.62%      1.84%        1.84%
+N/256     1.25%      3.67%        3.69%
+N/128     2.65%      7.30%        7.40%
+N/64      6.32%      14.27%       15.00%
+N/32      18.10%     25.96%       31.32%
+N/16      54.11%     37.13%       66.90%
+========= ========== ============ ======================
+
+Release 1.2 placed each pair 1.5 carriers from the point that it measures
+(design review F15), and its leakage was the same. Both errors count the
+delay from the window start, so the FFT engine's window placement sets them
+as much as the channel does, and a pre-echo gives the figures of the same
+delay after the start. For several paths each path adds its own share in
+proportion to its amplitude, so the figures of the longest delay, times the
+sum of the path amplitudes, bound the rms error of either estimate. The
+first transmitter's estimate carries the leakage of the second
+transmitter's paths, and the reverse.

@@ -218,6 +218,11 @@ rnd_real(65536 * atan(2\ :sup:`-i`) / (2 pi)). A positive theta means that the
 residual offset is positive, and the loop adds 64 x theta to F
 (section 3.2).
 
+A zero P has no angle, and the iterations above would turn it by -A\ :sub:`i`
+at every step, to -18,182. P is zero when either kept sum rounds to zero, as
+on a silent input with ``p1_thresh`` 0. For P = 0 the fine offset is
+therefore zero, and such a detection leaves F unchanged (design review F16).
+
 5. P1 decoder
 =============
 
@@ -354,6 +359,10 @@ one, because the second transmitter's pilot is inverted only on the other
 one. The last pair therefore gives the second transmitter's response with
 the same sign as every other pair.
 
+Pair m measures the channel about carrier 6m + 1.5, midway between its two
+pilots, and the last pair about K\ :sub:`max` - 1.5. Section 8.1 places each
+pair on a whole carrier.
+
 A 32K symbol in extended mode gives 4,641 pairs.
 
 6.4 Pair writes
@@ -431,15 +440,34 @@ bank, and a stalled equalizer cannot stall the FFT engine.
 8.1 Estimates
 -------------
 
-Carrier k lies between pairs p = k div 6 and p + 1, at f = k mod 6. Each
-transmitter's estimate is interpolated in sixths and rounded once::
+Pair m is placed on carrier 6m + 2, half a carrier above its centre, and the
+last pair, m = M = K\ :sub:`max` / 6, on carrier K\ :sub:`max` - 1, also half a
+carrier above its centre. Carrier k lies between pairs p and p + 1, at f
+sixths from pair p. Each transmitter's estimate is interpolated and rounded
+once::
 
+    q    = max(k - 2, 0)
+    p    = q div 6
+    f    = q mod 6                          for p < M - 1
+    f    = min(2 * (q mod 6), 6)            for p = M - 1
     H1_k = sat(rnd_div((6 - f) * S_p + f * S_(p+1), 12), 14)
     H2_k = sat(rnd_div((6 - f) * D_p + f * D_(p+1), 12), 14)
 
 where ``rnd_div(v, 12)`` divides by 12 and rounds to the nearest integer with
-ties away from zero. For f = 0 pair p + 1 is not read. A carrier above
-K\ :sub:`max` gives zero estimates.
+ties away from zero. For f = 0 pair p + 1 is not read, and for f = 6 pair p is
+not read. A carrier above K\ :sub:`max` gives zero estimates.
+
+The edges of the symbol have rules of their own. Carriers 0, 1 and 2 take
+pair 0 alone. Pair M - 1 stands on carrier K\ :sub:`max` - 4 and the last pair
+on K\ :sub:`max` - 1, three carriers apart, so f steps by two between them,
+and carriers K\ :sub:`max` - 1 and K\ :sub:`max` take the last pair alone.
+
+Releases up to 1.2 placed pair m on carrier 6m, 1.5 carriers below the point
+that it measures (design review F15). Placing it on 6m + 1, half a carrier
+below, gives the same error as 6m + 2 within 0.01 points in every case of
+section 8.3, as the symmetry of the two places leads one to expect. Carrier
+6m + 2 is chosen because k - 2 keeps the parity of k, so the interpolator
+divides k / 2 - 1 by 15 without a borrow into the lowest bit.
 
 8.2 Pipeline
 ------------
@@ -467,6 +495,59 @@ most four beats left to issue, so the next request's reads follow without a
 gap. While ``est_tready`` is high, the first beat of every request leaves at
 most 10 cycles after its handshake. An output buffer takes the beats that are
 in flight when ``est_tready`` falls.
+
+8.3 Estimation error
+--------------------
+
+A single path delayed by tau samples from the start of the FFT window turns
+the channel by w = 2 pi tau / N per carrier. For a path of the first
+transmitter, with pilots 3 carriers apart, the half sum of a pair is the
+path's response at 6m + 1.5 times cos(1.5 w), and the half difference is
+j sin(1.5 w) times that response, from the path's slope across the pair. The
+half difference is the second transmitter's estimate, so that term leaks into
+it. For a path of the second transmitter the two halves swap roles. For
+carrier 6p + 2 + f, with t = f / 6, the error relative to the path's amplitude
+is::
+
+    e_own(f)  = | cos(1.5 w) * ((1 - t) * exp(j w (f + 0.5)) + t * exp(-j w (5.5 - f))) - 1 |
+    e_leak(f) = sin(1.5 w) * | (1 - t) + t * exp(-j 6 w) |
+
+The figure inside the symbol is the rms over f = 0 to 5. Carriers 0 and
+K\ :sub:`max` take a pair 1.5 carriers away, where both terms come to
+sin(1.5 w), and the figure with edges counts four carriers at that error out
+of the 853 of a 1K symbol, the shortest. The rounding of pilots and estimates
+moves an estimate by at most 1.42 units (half a unit in each part, twice),
+0.12 points at the test amplitude of 1,253, so the bound adds 0.2 points to
+the figure with edges and is rounded up to a tenth of a point. The model's
+figures are the largest of 1K, 8K and 32K extended, for one path of
+amplitude 0.75 at a level of 1,500 without noise (model test
+``test_estimates_against_delay``, which holds both transmitters to the
+bounds). The own error of each transmitter's estimate is given in the
+following table.
+
+======== ======== =========== ======== ============ ============ ============
+Delay    Inside   With edges  Bound    Model, 6m+2  Model, 6m+1  Model, 6m
+======== ======== =========== ======== ============ ============ ============
+N/256    1.25%    1.28%       1.5%     1.26%        1.27%        3.69%
+N/64     6.32%    6.40%       6.7%     6.34%        6.33%        14.99%
+N/32     18.10%   18.21%      18.5%    18.09%       18.10%       31.32%
+======== ======== =========== ======== ============ ============ ============
+
+The leakage into the other transmitter's estimate does not depend on where
+the pairs are placed and is given in the following table. It is the price of
+the half difference, which the requirements fix, and stays.
+
+======== ======== =========== ======== ============
+Delay    Inside   With edges  Bound    Model
+======== ======== =========== ======== ============
+N/256    3.67%    3.68%       3.9%     3.68%
+N/64     14.27%   14.30%      14.6%    14.28%
+N/32     25.96%   26.04%      26.3%    25.98%
+======== ======== =========== ======== ============
+
+Both figures scale with each path's amplitude, so for several paths every
+path adds its own share, and a pre-echo (tau below zero) gives the figures of
+the same delay after the window start.
 
 9. Register ring
 ================

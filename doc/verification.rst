@@ -20,9 +20,15 @@ request accepted behind a flagged request for the stored symbol (its tag
 equal to that of the last P2 symbol taken) until the next P2 symbol's
 ``car_tlast`` has been taken.
 
-The testbench of ECO 2 adds the rule of interface specification 4.2 and 4.3
-for the carrier port: ``car_tready`` is never high between symbols while the
-pair store is READY and a decode result is held. The ports show both only in
+For the carrier port the testbench holds both halves of the rule of interface
+specification 4.2 and 4.3 between symbols. First, ``car_tready`` stays low
+from the last beat of a part A of 256 beats until two cycles before the
+``p1_stb`` of its decode result, because the decoder holds the spectrum
+buffer until the result has passed to the P2 front end. The result queue and
+the output register stand between that pass and ``p1_stb``, and the
+interface does not time them, so the last two cycles are not judged. Second,
+``car_tready`` is never high while the pair store is READY and a decode
+result is held (finding F14). The ports show both only in
 part, so the assertion flags a cycle only where both are certain. The store
 counts as READY in a cycle with ``req_ready`` high. It also counts as READY
 up to cycle f + n + 2 after a request of n beats taken in cycle f, where the
@@ -46,9 +52,11 @@ Run                              Adds
 ``core_reset``                   core resets in mid-P1, between P1 and P2, in mid-P2 and mid-request
 ``core_reset +stall=1 +seed=3``  the same under stalls
 ``ring_reset``                   ring resets during transfers; core traffic and configuration kept;
-                                 both resets swept across both ring transfers (section 2)
+                                 both resets swept across both ring transfers (finding F13,
+                                 section 2)
 ``ring``                         readback, sticky status, malformed symbols, clamps, a detection and
-                                 a decode result in one cycle, both resets during a transfer
+                                 a decode result in one cycle, both resets during a transfer, a
+                                 detection on silent input with the loop on (finding F16)
 ``sizes +seed=2``                1K to 32K in both carrier modes, offsets 0, 3 and -64, top edges,
                                  back-to-back 1K symbols with long flagged requests
 ``sizes +stall=1 +seed=4``       the same under full stalls
@@ -56,12 +64,43 @@ Run                              Adds
 ``protocol``                     P2 with no result, reserved codes, short part A, a request above
                                  K\ :sub:`max`, store timeouts, a one-beat and a three-beat P2 symbol
 ``protocol +stall=1 +seed=5``    the same under stalls
-``review``                       seven directed tests of the pair store, the ring and the core reset
-                                 (section 2), and in the testbench of ECO 2 the first beat after a
-                                 decode result
+``review``                       seven directed tests of the pair store, the ring and the core reset,
+                                 then the first beat after a decode result (finding F14, section 2)
 ================================ ===================================================================
 
 The review findings map to these runs as ``doc/design_review.rst`` gives.
+
+The twelve runs are meant to take less than 30 s together. Most of it goes to
+two sweeps whose length is set by the design. Every core reset point of the
+``ring_reset`` sweep that checks the configuration waits about 9,000 cycles
+for a detection on zero samples (512 cycles of line clearing and 1,024
+samples of 8 cycles). Every decoded point of the first beat test needs a
+detection to clear its result, and detections on zero samples come at most
+once in 3,072 samples (24,576 cycles), so its 27 detections take 664,000 of
+its 688,000 cycles. The testbench moves ``rst_n`` and checks ``ring_sdo`` a
+quarter period after a clock edge only in the cycles where that matters,
+because every extra time step makes the simulator evaluate the whole design.
+The sign-off bench check of the tree for release 2.0 gave the following
+times per run (simulator wall time, with a load average of 13 to 16 on 15
+cores).
+
+=================================== ========
+Run                                 Time
+=================================== ========
+``workload``                        0.54 s
+``stalls +seed=1``                  0.64 s
+``core_reset``                      0.82 s
+``core_reset +stall=1 +seed=3``     0.84 s
+``ring_reset``                      11.75 s
+``ring``                            1.83 s
+``sizes +seed=2``                   0.96 s
+``sizes +stall=1 +seed=4``          0.82 s
+``p1offsets``                       2.79 s
+``protocol``                        0.49 s
+``protocol +stall=1 +seed=5``       0.49 s
+``review``                          7.19 s
+Total                               29.1 s
+=================================== ========
 
 2. Directed tests
 =================
@@ -78,9 +117,11 @@ Release hold         flagged request of 214 beats for symbol n,       the next r
 (4.3)                request for n + 1 offered right behind it        ``car_tlast`` of n + 1, and is answered from
                                                                       n + 1
 Timeout cut (4.3)    request of 214 beats taken as n becomes READY,   n + 1 is taken while ``est_tready`` is still
-                     ``est_tready`` low for 1,500 cycles              low, the request's beats are the model's up to
-                                                                      some beat and zero after it, with at least one
-                                                                      zero, and ``store_timeout_hit`` is set
+                     ``est_tready`` low for 1,500 cycles              low, its first beat at most 7 cycles after the
+                                                                      timeout is due, the request's beats are the
+                                                                      model's up to some beat and zero after it, with
+                                                                      at least one zero, and ``store_timeout_hit`` is
+                                                                      set
 Late requests        n times out, two late requests for n (one        the late requests give zeros, n + 1's requests
 (4.3, 4.4)           flagged) are taken in n + 1's READY, then        are answered from n + 1 and release it (no
                      n + 1's own requests                             second timeout), ``req_stale`` is set
@@ -102,9 +143,15 @@ Cut symbol (4.6)     core reset after 10 beats of part A, the other   no decode 
 First beat after a   a P2 symbol held READY, a detection, a decode,   each decoded symbol is admitted with l = 0, its
 decode result (4.2,  and the next P2 symbol offered from 5 cycles     estimates and the next symbol's (l = 1) are the
 4.3, specification   before to 2 after the decode result's            model's, ``p2_dropped`` is set only after a
-6.5), ECO 2          ``p1_stb``, while a release or a timeout frees   failed decode, and ``car_tready`` keeps the rule
+6.5)                 ``p1_stb``, while a release or a timeout frees   failed decode, and ``car_tready`` keeps the rule
                      the store near it (36 points)                    of section 1
 ==================== ================================================ ================================================
+
+The first beat after the timeout cut is bounded from the interface
+specification. READY lasts ``store_timeout`` x 1,024 + 2 cycles from at most
+the first cycle of ``req_ready``, the banks return at most 4 cycles after it
+ends, and ``car_tready`` is driven from a register, which gives 7 cycles
+after the timeout is due. The RTL takes the beat after 3.
 
 Each test was seen to fail once on a bad design. The timeout cut and late
 request tests fail on the RTL before tags and zero answers were added: the
@@ -149,18 +196,20 @@ symbol with the right l, which the ports cannot tell from a store that is
 EMPTY one cycle earlier. The fault ``p2_ready_1p1`` puts back the decoder of
 release 1.1, which is the whole RTL change of ECO 2, and fails with the same
 message. The fault ``p2_ready_late`` lets the P2 front end of
-ECO 2 see the decode result one cycle late, which moves the early
+release 2.0 see the decode result one cycle late, which moves the early
 ``car_tready`` to the cycle of ``p1_stb``. The review run then fails at the
 21st point (release request taken 3 cycles before ``p1_stb``) with "car_tready
 high between symbols in cycle 608393 before request 94 of cycle 608390 can
 have released the store, while the decode result of cycle 608393 is held".
 
-In the testbench of ECO 1, which its patches give, the ``ring_reset`` run ends
-with a sweep of each reset across both ring transfers (interface specification
-4.6). A one-beat symbol with a reserved code
+The ``ring_reset`` run ends with a sweep of each reset across both ring
+transfers (interface specification 4.6, finding F13). A one-beat symbol with a
+reserved code
 starts a status transfer, since it sets ``car_error``, and an update without a
-shift starts a configuration transfer. ``rst_n`` is held low for 2 cycles and
-``ring_rst_n`` for 1 to 2 ring cycles. The reset falls a quarter core period
+shift starts a configuration transfer. ``rst_n`` is held low for 2 cycles at
+even offsets, and at odd offsets for 3, 5, 7 or 9 cycles by phase, so that its
+release falls on each side of a ``ring_clk`` edge. ``ring_rst_n`` is held low
+for 1 to 2 ring cycles. The reset falls a quarter core period
 after a ``core_clk`` edge, every cycle from 0 to 28 cycles after the symbol is
 taken or from 0 to 25 cycles after the update edge, so that it meets each
 transfer from before its request until both sides are idle. Each offset is
@@ -193,22 +242,29 @@ threshold up to 0x032D, even for one sample, gives a detection. After the last
 ring reset an update with ``p1_thresh`` 0 must give a detection on the constant
 samples.
 
+A core reset in the ring's take cycle may leave the events of the status
+word in transit gathered or not (specification section 9). The sweep counts
+the core resets in the status transfer after which ``car_error`` was read and
+those after which it was not, and fails unless both occur. The RTL gives 62
+and 54. Which point holds the take cycle is not visible at the ports.
+
 The sweep fails on the RTL of release 1.0 (finding F13) and passes on that of
-ECO 1. On release 1.0 the ``ring_reset`` run ends with "no detection on zero
+release 2.0. On release 1.0 the ``ring_reset`` run ends with "no detection on zero
 samples after a core reset 5 cycles into the status transfer, ring phase 0: the
 core kept the reset p1_thresh". A copy of the testbench that reports every
-point and goes on found 8 of the 116 core resets in the status transfer with
+point and goes on, with rst_n pulses of 2 cycles at every offset, found 8 of
+the 116 core resets in the status transfer with
 ``core_reset`` clear and the reset threshold in use, at two adjacent offsets in
 each phase (5 and 6 cycles after the symbol at phase 0, 8 and 9 at phase 2).
 
 The checks after the ring resets were seen to fail on three copies of the RTL
-of ECO 1 with one change each: the ring sends its reset configuration after a
+of release 1.1 with one change each: the ring sends its reset configuration after a
 ring reset, the core starts no status transfer once it has seen the ring in
 reset, and an update after a ring reset starts no transfer until a core reset
 is reported. Those runs used a copy of the testbench that runs the sweep alone,
 because the earlier tests of the run stop at each of these changes first. The
 windows were set from a run with a probe inside the design, outside the
-testbench. On the RTL of ECO 1 the status transfer is idle 25 to 28 cycles
+testbench. On the RTL of release 1.1 the status transfer is idle 25 to 28 cycles
 after the symbol, depending on the phase, and the configuration transfer 25
 cycles after the update edge.
 
@@ -218,17 +274,60 @@ seen to reach the core only once, after the last ring reset. The simulation
 resolves every synchronizer stage at once, so the sweep finds faults of order
 between the two handshakes, and none of metastability.
 
+Finding F16 is tested in the ``ring`` run. The ring holds ``p1_thresh`` 0 with
+the loop on, and a core reset is followed by 1,100 zero samples and 64 samples
+of a tone (I = 1,000, Q = -600). The zero samples give a detection at sample
+1023 with a zero correlation vector, which must report sample 0 and theta 0.
+F then keeps its reset value of zero, and every sample of the tone must leave
+the derotator as at phase 0, which for these values is the sample itself. On
+the RTL of release 1.2 the run stops at the first sample of the tone with
+"frequency word moved by a detection on silent input: sample 0 after it left
+as 42fe34, expected 3e8da8 at phase 0". That detection has theta -18,182 and
+loads F with -1,163,648, and the zero samples after it have already turned
+the phase. The other detections on zero samples (the fresh configuration
+after a core reset in the ``ring`` run, and the core resets of the
+``ring_reset`` sweep) expect theta 0 as well, and the first beat case takes
+its detections from the corrected model.
+
+The checks added for release 2.0 were each seen to fail on a copy of the RTL
+of release 2.0 with one change. Part A now carries a tag (the last P2 tag
+plus 8, which no request names), and the third change passes on the cases
+with part A tags of zero. The changes and messages are listed in the
+following table.
+
+============================================== ===================================================================
+Change                                         Testbench message
+============================================== ===================================================================
+Spectrum buffer shown free while the decoder   ``workload``: car_tready high between symbols in cycle 44039 while
+searches for S1 and S2                         the decoder held the part A taken up to cycle 35238 (its result
+                                               left in cycle 44057)
+Store timeout 6 cycles late                    ``review``: first beat after a store timeout taken 9 cycles after
+                                               the timeout was due, more than 7
+Part A taken only with a tag of zero           ``workload``: no progress for 60000 cycles (samples 5048/5048,
+                                               beats 256/7217, requests 0/109, estimates 0/6976, results 1/2)
+``car_error`` never reported in the status     ``ring_reset``: the core resets in the status transfer gave only
+                                               one outcome for the word in transit (kept 0, dropped 116)
+============================================== ===================================================================
+
+The planted faults ``status_handshake_1p0``, ``p2_ready_1p1`` and
+``p2_ready_late`` fail with the messages quoted above also with the varied
+reset pulses and the new assertions.
+
 3. Mutants
 ==========
 
 The sign-off command draws 30 mutants over all modules and 20 in control
 logic. In run R04 the testbench caught 29 of 30 and 18 of 20 of the default
 draw. A second draw (``--seed 2``), run before the last two changes to the
-front end and the testbench, gave 26 of 30 and 19 of 20. With symbol tags,
-the zero answers and the ``review`` run, the default draw gave 29 of 30 and
-19 of 20 (also in run R06), and its two survivors are the first two of the table below. The
-survivors were read one by one, and none can be caught by a test that the
-specification allows.
+front end and the testbench, gave 26 of 30 and 19 of 20. With symbol tags, the
+zero answers and the ``review`` run, the default draw gave 29 of 30 and 19 of
+20 (also in run R06), and its two survivors are the first two of the table
+below. The RTL and testbench of release 2.0 (the fixes of findings F15 and
+F16, the spectrum buffer assertion and the part A tags) gave 29 of 30 and 19
+of 20 in the sign-off mutants check, with the same two survivors (the spectrum
+buffer's read enable and the ``product_pending`` enable), and 99.7% of lines
+and 98.8% of branches in its coverage check. The survivors were read one by
+one, and none can be caught by a test that the specification allows.
 
 ============================================== ====================================================================
 Survivor                                       Reason
@@ -252,10 +351,11 @@ Core reset synchronizer first stage stuck      The core leaves reset one edge ea
 
 Every sign-off run plants the faults below in a copy of the project and its
 build, one at a time, and fails unless each of them fails a check that passes
-on the clean copy. The first seven are small RTL changes kept as patches in
+on the clean copy. The first ten are small RTL changes kept as patches in
 ``tests/faults/``. They are the changes of section 2, with the behaviour from
-before the fixes of R14 and R15 put back, and the chain's reset value from
-before finding F5. The other five each damage one input of the project's own
+before the fixes of R14 and R15 put back, the chain's reset value from before
+finding F5, and the RTL of releases 1.0 and 1.1 where findings F13 and F14
+changed it. The other five each damage one input of the project's own
 checks. The faults are listed in the following table with the runs or the
 check that caught them.
 
@@ -276,6 +376,12 @@ Fault                         Breaks                                     Caught 
                               through a core reset (R17)                 ``core_reset`` runs (no progress)
 ``chain_reset_cleared``       the ring chain comes out of reset cleared  every run, at the readback after the first ring
                               (F5)                                       reset
+``status_handshake_1p0``      the ring's side of the status handshake    ``ring_reset``, the sweep of section 2
+                              is not cleared by ``rst_n`` (F13)
+``p2_ready_1p1``              the decoder shows the spectrum buffer      ``review``, the first beat test
+                              free with its report (F14)
+``p2_ready_late``             the P2 front end sees the decode result    ``review``, the first beat test
+                              one cycle late
 ``ring_status_unreset``       the core's sticky status bits have no      ``make check-xprop``, with ``ring_sdo`` unknown
                               reset
 ``routing_above_metal5``      the router's top layer is TopMetal1        ``make check-floorplan``, routing layers
@@ -304,26 +410,34 @@ and never rerun a flow stage.
   would pass.
 - The ring reset race reads the core's configuration through its
   ``store_timeout`` alone, because the testbench does not reach inside the
-  design. A word that mixes the old and new values of ``p1_thresh`` or
+  design and a detection at each of the 27 points would cost about 9,000
+  cycles more. A word that mixes the old and new values of ``p1_thresh`` or
   ``loop_en`` while its timeout is whole would pass. A cleared word (no
   timeout) and a mixed timeout field (0 or 3) fail.
-- The timeout cut test does not time the return of the banks to the four
-  cycles that the interface allows. It checks only that the next symbol is
-  taken while ``est_tready`` is low. A one-off run of the ``review`` and
-  ``protocol`` runs with a probe bound into the pair store, which is not part
-  of the bench, read at most 2 cycles between the end of READY and EMPTY over
-  33 timeouts.
-- The tags of part A are left at zero, so that part A ignores its tag is not
-  checked.
-- The ``car_tready`` rule of the testbench of ECO 2 does not judge the cycles
-  in which the store is not EMPTY yet but the ports no longer show it READY:
-  2 cycles after ``req_ready`` falls at a timeout, and 1 cycle between the
-  earliest issue of a release request's last read and the release, in the
-  RTL of ECO 2. A decode result whose ``p1_stb`` waits behind a detection in
-  the result queue counts as held one cycle late. The first beat test covers
-  those windows only through the admission and l of the symbol, so a first
-  beat taken there one cycle early but still admitted passes, as on release
-  1.1 at two of its points.
+- The return of the banks after a timeout is timed only in the timeout cut
+  test, through the first beat of the next symbol, against a bound of 7
+  cycles from the due timeout that includes the registered ports. A return
+  within that bound but later than the 4 cycles of the interface passes.
+- The ``car_tready`` rule for a READY store and a held result does not judge
+  the cycles in which the store is not EMPTY yet but the ports no longer show
+  it READY: 2 cycles after ``req_ready`` falls at a timeout, and 1 cycle
+  between the earliest issue of a release request's last read and the
+  release, in the RTL of release 2.0. A decode result whose ``p1_stb`` waits
+  behind a detection in the result queue counts as held one cycle late. The
+  rule for the spectrum buffer leaves out the two cycles before ``p1_stb``.
+  The first beat test covers those windows only through the admission and l
+  of the symbol, so a first beat taken there one cycle early but still
+  admitted passes, as on release 1.1 at two of its points. The bench may not
+  look inside the design, so these windows stay open.
+- The ring reset sweep reads the configuration through ``p1_thresh`` alone
+  (section 2). Since finding F16 a detection on zero samples leaves F
+  unchanged, so ``loop_en`` cannot be seen there either.
+- The ring reset sweep runs at the nominal ``ring_clk`` of 25 MHz only. The
+  bound of the ring reset direction, ``core_clk`` faster than ``ring_clk``, is
+  not tested near a ratio of 1. An update that the core must take follows a
+  ring reset by at least 49 ring cycles, so a late acknowledge of the core
+  right after the reset would not show.
+- The synchronizers are not modelled for metastability (section 2).
 - The exact cycle on which ``smp_in_ready`` and ``car_tready`` first rise
   after a reset is checked only against the bounds that the interface gives.
 - The model's standard figures were typed from secondary sources, because the

@@ -119,12 +119,13 @@ class Case:
 
     def tagged(self, words):
         """Every symbol with a P2 code takes the count of such symbols mod 16
-        as its tag, so two P2 symbols in a row never share one."""
+        as its tag, so two P2 symbols in a row never share one. Any other
+        symbol takes the last P2 tag plus 8, which no request names."""
         out = []
         for word in words:
             if self.symbol_tag is None:
                 code = (word >> 112) & 7
-                self.symbol_tag = 0
+                self.symbol_tag = (self.tag + 8) % 16
                 if 1 <= code <= 6:
                     self.symbol_tag = self.p2_count % 16
                     self.tag = self.symbol_tag

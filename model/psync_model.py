@@ -187,6 +187,8 @@ def p1_trace(derotated):
 
 def cordic(real, imag):
     """Angle of real + j imag in 2^-16 turn, 16 vectoring iterations."""
+    if real == 0 and imag == 0:
+        return 0
     if real < 0:
         x, y, z = -real, -imag, 32768
     else:
@@ -487,14 +489,21 @@ def pair_store(pairs):
 # Interpolator
 # ============================================================================
 
+PAIR_CARRIER = 2      # pair p stands on carrier 6p + 2, the last pair on K_max - 1
+
+
 def estimates(pairs, kmax, carriers):
     """{H1_I, H1_Q, H2_I, H2_Q} (n, 4) for carrier indices k."""
     pairs = np.asarray(pairs, dtype=np.int64)
     carriers = np.asarray(carriers, dtype=np.int64)
     inside = carriers <= kmax
     k = np.where(inside, carriers, 0)
-    p = k // 6
-    f = (k % 6)[:, None]
+    place = np.maximum(k - PAIR_CARRIER, 0)
+    p = place // 6
+    f = place % 6
+
+    # the last two pairs stand three carriers apart
+    f = np.where(p == kmax // 6 - 1, np.minimum(2 * f, 6), f)[:, None]
     nxt = np.minimum(p + 1, len(pairs) - 1)
     mixed = (6 - f) * pairs[p] + f * np.where(f > 0, pairs[nxt], 0)
     values = sat(rnd_div(mixed, 12), 14)

@@ -17,6 +17,11 @@ OFFSETS = [(whole, fraction) for whole in (0, 3, -64) for fraction in (0.0, 0.4,
 THETA_TOLERANCE = 0.01          # turn of a P1 carrier spacing
 ESTIMATE_TOLERANCE = 0.1        # rms error against rms of the true response
 
+# One path delayed by N / D: rms bounds on each transmitter's own error and on
+# its leakage into the other one's estimate, against the path's amplitude
+DELAY_BOUNDS = {256: (0.015, 0.039), 64: (0.067, 0.146), 32: (0.185, 0.263)}
+DELAY_SIZES = ((1024, False), (8192, False), (32768, True))
+
 
 # ============================================================================
 # Arithmetic and tables
@@ -156,6 +161,15 @@ def test_cordic():
         assert abs(error) < 2e-4, (turn, theta)
 
 
+def test_zero_vector_offset():
+    run = model.run_samples(np.zeros((3000, 2), dtype=np.int64), thresholds=0)
+    assert [d.best for d in run.detections] == [0], run.detections
+    theta = run.detections[0].theta
+    freq = model.wrap(run.final_freq, 32)
+    assert theta == 0 and freq == 0, f"silent input gives theta {theta} and frequency word {freq}"
+    assert model.cordic(0, 0) == 0
+
+
 def detect_one(whole, fraction, seed):
     rng = np.random.default_rng(seed)
     lead = 900 + 37 * seed
@@ -253,6 +267,35 @@ def test_p2_estimates_close():
             assert error < ESTIMATE_TOLERANCE, (size, extended, error)
 
 
+def one_path_errors(size, extended, delay, transmitter):
+    """Own error and leakage of one transmitter alone, one path, no noise."""
+    rng = np.random.default_rng(delay + size)
+    kmax = figures.k_max(size, extended)
+    path = 0.75 * np.exp(-2j * np.pi * np.arange(kmax + 1) / delay)
+    silent = np.zeros(kmax + 1, dtype=complex)
+    h1, h2 = (path, silent) if transmitter == 1 else (silent, path)
+    beats = cases.p2_symbol(rng, size, extended, 0, 0, h1, h2, snr_db=np.inf)
+    pairs = model.p2_pairs(beats, model.p2_tuser(size, extended), 0, 0)
+    values = model.estimates(pairs, kmax, np.arange(kmax + 1))
+    truth = cases.p2_truth(size, h1, h2)[transmitter - 1]
+    own, other = (0, 2) if transmitter == 1 else (2, 0)
+    estimate = values[:, own] + 1j * values[:, own + 1]
+    leakage = values[:, other] + 1j * values[:, other + 1]
+    scale = np.sqrt(np.mean(np.abs(truth) ** 2))
+    return (np.sqrt(np.mean(np.abs(estimate - truth) ** 2)) / scale,
+            np.sqrt(np.mean(np.abs(leakage) ** 2)) / scale)
+
+
+def test_estimates_against_delay():
+    for size, extended in DELAY_SIZES:
+        for delay, (own_bound, leakage_bound) in DELAY_BOUNDS.items():
+            for transmitter in (1, 2):
+                own, leakage = one_path_errors(size, extended, delay, transmitter)
+                where = f"{size // 1024}K, delay N/{delay}, transmitter {transmitter}"
+                assert own <= own_bound, f"{where}: error {own:.2%}, bound {own_bound:.1%}"
+                assert leakage <= leakage_bound, f"{where}: leakage {leakage:.2%}, bound {leakage_bound:.1%}"
+
+
 def test_top_edge_pair():
     for seed, (size, extended) in enumerate(P2_SIZES):
         offset = (3, -64, 0)[seed % 3]
@@ -266,6 +309,16 @@ def test_top_edge_pair():
         assert np.array_equal(pairs[-2], np.concatenate([u(kmax - 6) + below, u(kmax - 6) - below]))
         edge = model.estimates(pairs, kmax, [kmax, kmax + 1])
         assert np.array_equal(edge[0], model.rnd_div(6 * pairs[-1], 12)) and not edge[1].any()
+
+
+def test_edge_carriers():
+    kmax, _, _, pairs, _ = p2_case(1024, False, 0, 0, 23)
+    first, second, below_last, last = pairs[0], pairs[1], pairs[-2], pairs[-1]
+    expected = [6 * first, 6 * first, 6 * first, 5 * first + second,
+                6 * below_last, 4 * below_last + 2 * last, 2 * below_last + 4 * last, 6 * last, 6 * last]
+    carriers = [0, 1, 2, 3] + list(range(kmax - 4, kmax + 1))
+    values = model.estimates(pairs, kmax, carriers)
+    assert np.array_equal(values, model.sat(model.rnd_div(np.array(expected), 12), 14)), values
 
 
 def test_lead_and_beats():

@@ -174,19 +174,23 @@ module psync_interp (
     end
   end
 
-  // With x = k0 / 2, k0 / 30 = x / 15 starts as 17 * (x + 1), and x mod 15
-  // as the sum of the hex digits of x, because 16 = 1 mod 15.
+  // Pair p stands on carrier 6p + 2. With x = k0 / 2 - 1, (k0 - 2) / 30 =
+  // x / 15 starts as 17 * (x + 1), and (x + 1) mod 15 as the sum of the hex
+  // digits of k0 / 2, because 16 = 1 mod 15. Carriers 0 and 1 lie below
+  // pair 0.
   logic [13:0] half_carrier;
   logic [18:0] product;
   logic [5:0]  digit_sum;
   logic [4:0]  folded;
+  logic        below;
   logic [16:0] margin_first;
 
   assign half_carrier = first_carrier[14:1];
-  assign product      = {5'd0, half_carrier} + {1'b0, half_carrier, 4'd0} + 19'd17;
+  assign product      = {5'd0, half_carrier} + {1'b0, half_carrier, 4'd0};
   assign digit_sum    = {2'd0, half_carrier[3:0]} + {2'd0, half_carrier[7:4]} +
                         {2'd0, half_carrier[11:8]} + {4'd0, half_carrier[13:12]};
   assign folded       = {3'd0, digit_sum[5:4]} + {1'b0, digit_sum[3:0]};
+  assign below        = (half_carrier == 14'd0);
   assign margin_first = {2'd0, store_kmax} - {2'd0, first_carrier};
 
   // ==========================================================================
@@ -197,6 +201,7 @@ module psync_interp (
   logic [18:0] second_product;
   logic [4:0]  second_folded;
   logic        second_odd;
+  logic        second_below;
   logic [16:0] second_margin;
   logic [7:0]  second_beats;
   logic        second_release;
@@ -231,6 +236,7 @@ module psync_interp (
       second_product <= product;
       second_folded  <= folded;
       second_odd     <= first_carrier[0];
+      second_below   <= below;
       second_margin  <= margin_first;
       second_beats   <= first_beats;
       second_release <= first_release;
@@ -238,7 +244,7 @@ module psync_interp (
   end
 
   // x / 15 = (257 * product) >> 16, with the word and the next one summed in
-  // parallel
+  // parallel. Below pair 0 the first pair is pair -1, word -1 of bank 4.
   logic        low_carry;
   logic [9:0]  sum_plain;
   logic [9:0]  sum_plus_one;
@@ -255,22 +261,23 @@ module psync_interp (
   assign sum_plain    = second_product[17:8] + {7'd0, second_product[18:16]};
   assign sum_plus_one = second_product[17:8] + {7'd0, second_product[18:16]} + 10'd1;
   assign sum_plus_two = second_product[17:8] + {7'd0, second_product[18:16]} + 10'd2;
-  assign word_low     = low_carry ? sum_plus_one : sum_plain;
-  assign word_high    = low_carry ? sum_plus_two : sum_plus_one;
+  assign word_low     = second_below ? 10'h3FF : (low_carry ? sum_plus_one : sum_plain);
+  assign word_high    = second_below ? 10'h000 : (low_carry ? sum_plus_two : sum_plus_one);
   assign residue15    = (second_folded >= 5'd15) ? 4'(second_folded - 5'd15) : second_folded[3:0];
 
-  // Bank p0 mod 5 = (x mod 15) / 3 as one-hot, phase k0 mod 6 = 2 * (x mod 3) + k0[0]
+  // Bank p0 mod 5 = (x mod 15) / 3 as one-hot and phase (k0 - 2) mod 6 =
+  // 2 * (x mod 3) + k0[0], from residue15 = (x + 1) mod 15
   always_comb begin
     case (residue15)
-      4'd0, 4'd1, 4'd2:    start_bank = 5'b00001;
-      4'd3, 4'd4, 4'd5:    start_bank = 5'b00010;
-      4'd6, 4'd7, 4'd8:    start_bank = 5'b00100;
-      4'd9, 4'd10, 4'd11:  start_bank = 5'b01000;
+      4'd1, 4'd2, 4'd3:    start_bank = 5'b00001;
+      4'd4, 4'd5, 4'd6:    start_bank = 5'b00010;
+      4'd7, 4'd8, 4'd9:    start_bank = 5'b00100;
+      4'd10, 4'd11, 4'd12: start_bank = 5'b01000;
       default:             start_bank = 5'b10000;
     endcase
     case (residue15)
-      4'd0, 4'd3, 4'd6, 4'd9, 4'd12:  start_phase = {2'd0, second_odd};
-      4'd1, 4'd4, 4'd7, 4'd10, 4'd13: start_phase = {2'd1, second_odd};
+      4'd1, 4'd4, 4'd7, 4'd10, 4'd13: start_phase = {2'd0, second_odd};
+      4'd2, 4'd5, 4'd8, 4'd11, 4'd14: start_phase = {2'd1, second_odd};
       default:                        start_phase = {2'd2, second_odd};
     endcase
   end
@@ -320,6 +327,10 @@ module psync_interp (
   logic        start_four;
   logic        step_four;
   logic        step_eight;
+  logic [3:0]  start_near;
+  logic [3:0]  step_near;
+  logic [3:0]  new_top;
+  logic        new_below;
 
   // A beat issues only where the output register and buffer hold a place
   // for it. The credit counts from registers alone, so that est_tready stays
@@ -352,12 +363,20 @@ module psync_interp (
   assign step_lanes[2]  = step_eight || (step_four && (active_margin[1:0] >= 2'd2));
   assign step_lanes[3]  = step_eight || (step_four && (active_margin[1:0] == 2'd3));
 
+  // Lanes at most four carriers below K_max lie between the last two pairs
+  for (genvar j = 0; j < 4; j++) begin : g_near
+    assign start_near[j] = (second_margin[16:3] == 14'd0) && (second_margin[2:0] <= 3'(j + 4));
+    assign step_near[j]  = (active_margin[16:4] == 13'd0) && (active_margin[3:0] <= 4'(j + 8));
+  end
+
   assign new_bank    = start_issue ? start_bank : step_bank;
   assign new_phase   = start_issue ? start_phase : step_phase;
   assign new_zero    = flush_requests || (start_issue ? second_zero : active_zero);
   assign new_lanes   = new_zero ? 4'd0 : (start_issue ? start_lanes : step_lanes);
   assign new_last    = start_issue ? (second_beats == 8'd0) : (beats_left == 8'd1);
   assign new_release = !new_zero && (start_issue ? second_release : active_release);
+  assign new_top     = new_lanes & (start_issue ? start_near : step_near);
+  assign new_below   = start_issue && second_below;
 
   // Pairs p and p + 1 always, p + 2 for phases 4 and 5
   assign new_enable[0] = new_bank[0] || new_bank[4] || ((new_phase >= 3'd4) && new_bank[3]);
@@ -426,16 +445,22 @@ module psync_interp (
   logic [4:0] issue_bank;
   logic [2:0] issue_phase;
   logic [3:0] issue_lanes;
+  logic [3:0] issue_top;
+  logic       issue_below;
   logic       access_valid;
   logic       access_last;
   logic [4:0] access_bank;
   logic [2:0] access_phase;
   logic [3:0] access_lanes;
+  logic [3:0] access_top;
+  logic       access_below;
   logic       read_valid;
   logic       read_last;
   logic [4:0] read_bank;
   logic [2:0] read_phase;
   logic [3:0] read_lanes;
+  logic [3:0] read_top;
+  logic       read_below;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -445,16 +470,22 @@ module psync_interp (
       issue_bank    <= 5'd0;
       issue_phase   <= 3'd0;
       issue_lanes   <= 4'd0;
+      issue_top     <= 4'd0;
+      issue_below   <= 1'b0;
       access_valid  <= 1'b0;
       access_last   <= 1'b0;
       access_bank   <= 5'd0;
       access_phase  <= 3'd0;
       access_lanes  <= 4'd0;
+      access_top    <= 4'd0;
+      access_below  <= 1'b0;
       read_valid    <= 1'b0;
       read_last     <= 1'b0;
       read_bank     <= 5'd0;
       read_phase    <= 3'd0;
       read_lanes    <= 4'd0;
+      read_top      <= 4'd0;
+      read_below    <= 1'b0;
     end else begin
       issue_valid   <= issue;
       issue_last    <= new_last;
@@ -462,16 +493,22 @@ module psync_interp (
       issue_bank    <= new_bank;
       issue_phase   <= new_phase;
       issue_lanes   <= issue ? new_lanes : 4'd0;
+      issue_top     <= issue ? new_top : 4'd0;
+      issue_below   <= issue && new_below;
       access_valid  <= issue_valid;
       access_last   <= issue_last;
       access_bank   <= issue_bank;
       access_phase  <= issue_phase;
       access_lanes  <= issue_lanes;
+      access_top    <= issue_top;
+      access_below  <= issue_below;
       read_valid    <= access_valid;
       read_last     <= access_last;
       read_bank     <= access_bank;
       read_phase    <= access_phase;
       read_lanes    <= access_lanes;
+      read_top      <= access_top;
+      read_below    <= access_below;
     end
   end
 
@@ -584,6 +621,11 @@ module psync_interp (
   //   f = 0: 4A + 2A           f = 1: 4A + A + B      f = 2: 4A + 2B
   //   f = 3: 2A + A + 2B + B   f = 4: 2A + 4B         f = 5: A + 4B + B
   // A lane above K_max gets no weight at all, which gives a zero estimate.
+  // Carriers below pair 0 take pair 0 alone. The last two pairs stand three
+  // carriers apart, so between them the phase counts double, and from the
+  // last pair's carrier up a lane takes that pair alone. Such a lane had a
+  // phase of 3 or more, which never comes from the upper slots, so the last
+  // pair is in slot 1.
   logic [3:0] lane_upper_next;
   logic [2:0] lane_first_row_next [4];
   logic [1:0] lane_second_row_next [4];
@@ -596,9 +638,17 @@ module psync_interp (
     for (int j = 0; j < 4; j++) begin
       logic [3:0] position;
       logic [2:0] phase;
+      logic       upper;
       position = {1'b0, read_phase} + 4'(j);
-      lane_upper_next[j] = (position >= 4'd6);
-      phase = (position >= 4'd6) ? 3'(position - 4'd6) : position[2:0];
+      upper    = (position >= 4'd6);
+      phase    = upper ? 3'(position - 4'd6) : position[2:0];
+      if ((read_below && !upper) || (read_top[j] && (phase >= 3'd3))) begin
+        upper = 1'b1;
+        phase = 3'd0;
+      end else if (read_top[j]) begin
+        phase = {phase[1:0], 1'b0};
+      end
+      lane_upper_next[j] = upper;
       lane_first_row_next[j][2]  = read_lanes[j] && (phase <= 3'd2);
       lane_first_row_next[j][1]  = read_lanes[j] && ((phase == 3'd3) || (phase == 3'd4));
       lane_first_row_next[j][0]  = read_lanes[j] && (phase == 3'd5);

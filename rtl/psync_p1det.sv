@@ -769,17 +769,19 @@ module psync_p1det
   logic signed [37:0] y_shifted;
   logic               x_negative;
   logic               y_positive;
+  logic               vector_zero;
   logic [15:0]        step_angle;
 
-  assign term_x1    = kept_ca_i[16] ? {{21{kept_ba_i[16]}}, kept_ba_i} : 38'sd0;
-  assign term_x2    = kept_ca_q[16] ? {{21{kept_ba_q[16]}}, kept_ba_q} : 38'sd0;
-  assign term_y1    = kept_ca_i[16] ? {{21{kept_ba_q[16]}}, kept_ba_q} : 38'sd0;
-  assign term_y2    = kept_ca_q[16] ? {{21{kept_ba_i[16]}}, kept_ba_i} : 38'sd0;
-  assign x_shifted  = vector_x >>> fine_count[3:0];
-  assign y_shifted  = vector_y >>> fine_count[3:0];
-  assign x_negative = vector_x[37];
-  assign y_positive = ~vector_y[37] & (|vector_y);
-  assign step_angle = CORDIC_ANGLE[fine_count[3:0]];
+  assign term_x1     = kept_ca_i[16] ? {{21{kept_ba_i[16]}}, kept_ba_i} : 38'sd0;
+  assign term_x2     = kept_ca_q[16] ? {{21{kept_ba_q[16]}}, kept_ba_q} : 38'sd0;
+  assign term_y1     = kept_ca_i[16] ? {{21{kept_ba_q[16]}}, kept_ba_q} : 38'sd0;
+  assign term_y2     = kept_ca_q[16] ? {{21{kept_ba_i[16]}}, kept_ba_i} : 38'sd0;
+  assign x_shifted   = vector_x >>> fine_count[3:0];
+  assign y_shifted   = vector_y >>> fine_count[3:0];
+  assign x_negative  = vector_x[37];
+  assign y_positive  = ~vector_y[37] & (|vector_y);
+  assign vector_zero = ~(|vector_x) & ~(|vector_y);
+  assign step_angle  = CORDIC_ANGLE[fine_count[3:0]];
 
   // P_I = ba_I ca_I + ba_Q ca_Q and P_Q = ba_Q ca_I - ba_I ca_Q
   always_comb begin
@@ -832,9 +834,12 @@ module psync_p1det
     end else begin
       vector_x <= x_base + x_addend + x_extra + {36'd0, x_carry};
       vector_y <= y_base + y_addend + y_extra + {36'd0, y_carry};
+      // A zero product has no angle and would turn by -A_i at every step,
+      // so theta stays zero and the frequency load leaves F as it is. A
+      // vector that is not zero never reaches zero in the rotations.
       if (fine_state == FINE_START) begin
         angle <= {x_negative, 15'd0};
-      end else if (fine_state == FINE_ROTATE) begin
+      end else if ((fine_state == FINE_ROTATE) && !vector_zero) begin
         angle <= y_positive ? angle + step_angle : angle - step_angle;
       end
     end

@@ -166,6 +166,13 @@ name  = "p2_ready_late"
 patch = "tests/faults/p2_ready_late.patch"
 fails = "bench:run/test=review"
 
+# The release 1.2 CORDIC, which turns a zero correlation vector (finding
+# F16)
+[[fault]]
+name  = "zero_vector_turns"
+patch = "tests/faults/zero_vector_turns.patch"
+fails = "bench:run/test=ring"
+
 # The project's own checks, each on one damaged input
 [[fault]]
 name    = "ring_status_unreset"
