@@ -16,6 +16,7 @@ DEFS      := $(BUILD)/def
 GDS       := $(BUILD)/gds
 PICTURES  := $(BUILD)/pictures
 TIMING    := $(BUILD)/timing
+MODES     := $(BUILD)/modes
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 ifeq ($(strip $(RTL_FILES)),)
@@ -27,7 +28,7 @@ FLOW_SDC      := constraints/psync_flow.sdc
 FLOW_CONFIG   := flow/config.mk
 FLOOR_SCRIPTS := flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/floorplan.tcl \
                  flow/pins.tcl flow/pdn.tcl
-PLACE_SCRIPTS := flow/place_post.tcl flow/scan_stitch.tcl
+PLACE_SCRIPTS := flow/place_post.tcl flow/spares.tcl flow/scan_stitch.tcl flow/reset_plan.tcl flow/reset_tree.tcl
 CTS_CONFIG    := flow/cts.mk
 CTS_SCRIPTS   := flow/cts_pre.tcl flow/cts_trunk.tcl flow/cts_post.tcl
 ROUTE_CONFIG  := flow/route.mk
@@ -131,7 +132,7 @@ $(DEFS)/2_floorplan.def: $(STAMPS)/floorplan.hash | $(BUILD)/synth/psync.v
 # Placement: global, resizing and detailed, with the scan chains stitched
 #------------------------------------------------------------------------------
 
-place: $(DEFS)/3_place.def
+place: $(DEFS)/3_place.def $(MODES)/place.pass
 
 $(DEFS)/3_place.def: $(STAMPS)/place.hash | $(DEFS)/2_floorplan.def
 	rm -f $(RESULTS)/3_* $(DEFS)/3_*
@@ -143,9 +144,9 @@ $(DEFS)/3_place.def: $(STAMPS)/place.hash | $(DEFS)/2_floorplan.def
 # Clock tree: SRAM clocks on the register tree, timing repair at both corners
 #------------------------------------------------------------------------------
 
-cts: $(DEFS)/4_cts.def
+cts: $(DEFS)/4_cts.def $(MODES)/cts.pass
 
-$(DEFS)/4_cts.def: $(STAMPS)/cts.hash | $(DEFS)/3_place.def
+$(DEFS)/4_cts.def: $(STAMPS)/cts.hash | $(DEFS)/3_place.def $(MODES)/place.pass
 	rm -f $(RESULTS)/4_* $(DEFS)/4_*
 	$(ORFS) do-cts
 	STAGE_ODB=$(RESULTS)/4_cts.odb STAGE_DEF=$@ $(PNR_CMD) scripts/write_def.tcl
@@ -159,7 +160,7 @@ route: $(DEFS)/5_2_route.def
 
 # The global routing stage fails where overflow is left, so that detailed
 # routing starts only from a clean global route.
-$(DEFS)/5_2_route.def: $(STAMPS)/route.hash | $(DEFS)/4_cts.def
+$(DEFS)/5_2_route.def: $(STAMPS)/route.hash | $(DEFS)/4_cts.def $(MODES)/cts.pass
 	rm -f $(RESULTS)/5_* $(RESULTS)/route.guide $(DEFS)/5_* $(REPORTS)/5_* $(REPORTS)/congestion*
 	$(ORFS) do-5_1_grt
 	STAGE_ODB=$(RESULTS)/5_1_grt.odb STAGE_DEF=$(DEFS)/5_1_grt.def $(PNR_CMD) scripts/write_def.tcl
@@ -170,7 +171,7 @@ $(DEFS)/5_2_route.def: $(STAMPS)/route.hash | $(DEFS)/4_cts.def
 # Repairs on the detailed routes at the sign-off RC corners, then fill cells
 #------------------------------------------------------------------------------
 
-eco: $(DEFS)/5_route.def
+eco: $(DEFS)/5_route.def $(MODES)/route.pass
 
 $(DEFS)/5_route.def: $(STAMPS)/eco.hash | $(DEFS)/5_2_route.def
 	rm -rf $(RESULTS)/5_2_eco.odb $(RESULTS)/eco $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(DEFS)/5_2_eco.def \
@@ -196,7 +197,7 @@ endef
 
 final: $(GDS)/psync.gds
 
-$(DEFS)/6_final.def: $(STAMPS)/final.hash | $(DEFS)/5_route.def
+$(DEFS)/6_final.def: $(STAMPS)/final.hash | $(DEFS)/5_route.def $(MODES)/route.pass
 	rm -f $(RESULTS)/6_* $(DEFS)/6_*
 	$(ORFS) do-finish
 	cp $(RESULTS)/6_final.def $@
@@ -380,12 +381,14 @@ early: $(DEFS)/3_place.def
 # The project's own checks, which the sign-off command does not make
 PROJECT_CHECKS ?= check-floorplan check-scan check-xprop check-clock
 
-# Every stage to GDS, the whole sign-off run, then the project's checks. The
+# Every stage to GDS, the whole sign-off run and the project's checks, then
+# the metal-only rehearsal on its scratch base with its own sign-off. The
 # checks run even where sign-off fails, and the target fails if any part does.
 signoff: $(GDS)/psync.gds handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT); verdict=$$?; \
 	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS); checks=$$?; \
-	test $$verdict -eq 0 && test $$checks -eq 0
+	$(MAKE) --no-print-directory metal-signoff; metal=$$?; \
+	test $$verdict -eq 0 && test $$checks -eq 0 && test $$metal -eq 0
 
 check-floorplan: $(DEFS)/2_floorplan.def $(DEFS)/3_place.def
 	CHECK_STAGE=floorplan CHECK_DEF=$(DEFS)/2_floorplan.def $(CHECK_CMD)
@@ -523,6 +526,93 @@ check-clock-selftest:
 	@echo "check-clock-selftest: the check failed on all three bad inputs, as it must"
 
 #------------------------------------------------------------------------------
+# Timing of every mode after placement, clock tree and routing
+#------------------------------------------------------------------------------
+
+# Each stage is timed with the sign-off constraints of every mode at both
+# corners, and the next stage starts only when all meet their margins. The
+# routed layout is timed after its repairs, on their extraction.
+MODE_MARGINS  := flow/mode_margins.tcl
+MODE_NAMES    := func shift capture
+MODE_SESSIONS := $(foreach mode,$(MODE_NAMES),$(mode)_slow $(mode)_fast)
+MODE_SCRIPTS  := $(MODE_MARGINS) scripts/mode_timing.tcl scripts/judge_modes.tcl
+
+# Stage: database, clocks propagated, parasitics, extraction
+MODE_STAGE_place = 3_place 0 placement -
+MODE_STAGE_cts   = 4_cts 1 placement -
+MODE_STAGE_route = 5_2_eco 1 extracted $(RESULTS)/eco/after
+
+$(MODES)/place.pass: $(DEFS)/3_place.def
+$(MODES)/cts.pass:   $(DEFS)/4_cts.def
+$(MODES)/route.pass: $(DEFS)/5_route.def
+
+$(MODES)/%.pass: $(MODE_SCRIPTS) | $(SRAM_VIEWS)
+	rm -rf $(MODES)/$* $@ && mkdir -p $(MODES)/$*
+	$(MAKE) --no-print-directory -j $(CHECK_THREADS) $(MODE_SESSIONS:%=$(MODES)/$*/%.tsv)
+	tclsh scripts/judge_modes.tcl $* $(MODE_MARGINS) $(MODES)/$* > $(MODES)/$*.txt; status=$$?; \
+	    cat $(MODES)/$*.txt; exit $$status
+	touch $@
+
+# One session a mode and corner, named stage/mode_corner
+$(MODES)/%.tsv:
+	set -- $(MODE_STAGE_$(*D)); \
+	STAGE_ODB=$(RESULTS)/$$1.odb STAGE_TREE=$$2 STAGE_PARASITICS=$$3 STAGE_SPEF=$$4 STAGE_SDC=$(SIGNOFF_SDC) \
+	SIGNOFF_MODE=$(word 1,$(subst _, ,$(*F))) TIMING_CORNER=$(word 2,$(subst _, ,$(*F))) MODE_ROWS=$@.new \
+	    $(PNR_CMD) scripts/mode_timing.tcl > $(@:.tsv=.log) 2>&1 || { tail -n 20 $(@:.tsv=.log); exit 1; }
+	mv $@.new $@
+
+#------------------------------------------------------------------------------
+# Reset trees: depth and delay against the plan
+#------------------------------------------------------------------------------
+
+RESET_ODB  ?= $(call latest_stage,4_cts.odb 5_route.odb 6_final.odb)
+# A routed layout is judged on the extraction at the slow RC corner, as
+# sign-off judges its loads.
+RESET_SPEF ?= $(if $(filter %5_route.odb %6_final.odb,$(RESET_ODB)),$(RESULTS)/eco/after_slow.spef)
+RESET_DIR  ?= $(CHECKS)/reset-tree
+
+.PHONY: check-reset-tree check-reset-tree-selftest
+
+PROJECT_CHECKS += check-reset-tree
+
+check-reset-tree: | $(SRAM_VIEWS)
+	@test -f "$(RESET_ODB)" || { echo "check-reset-tree: no stage database '$(RESET_ODB)'"; exit 1; }
+	@mkdir -p $(RESET_DIR)
+	@echo "check-reset-tree: trees of $(RESET_ODB)"
+	$(call logged,RESET_ODB=$(RESET_ODB) RESET_SPEF=$(RESET_SPEF) RESET_SDC=$(SIGNOFF_SDC) \
+	    $(PNR_CMD) scripts/check_reset_tree.tcl,$(RESET_DIR)/check.log,^(PASS|FAIL|RESET|tree|trunk)|[Ee]rror)
+
+# The check must fail on a tree with a buffer added in one branch, on one
+# flop fed through a chain of buffers, on a buffer left with one branch, on a
+# trunk repeater moved out of spacing, on delay limits of 0.1 ns and on a
+# missing database.
+RESET_DEFECTS := level chain branch trunk
+
+check-reset-tree-selftest: | $(SRAM_VIEWS)
+	@test -f "$(RESET_ODB)" || { echo "check-reset-tree-selftest: no stage database '$(RESET_ODB)'"; exit 1; }
+	rm -rf $(CHECKS)/reset-tree-selftest && mkdir -p $(CHECKS)/reset-tree-selftest
+	for defect in $(RESET_DEFECTS); do \
+	    GOOD_ODB=$(RESET_ODB) BAD_ODB=$(CHECKS)/reset-tree-selftest/$$defect.odb BREAK=$$defect \
+	        $(PNR_CMD) scripts/reset_tree_break.tcl > $(CHECKS)/reset-tree-selftest/$$defect-break.log 2>&1 || exit 1; \
+	    ! $(MAKE) --no-print-directory check-reset-tree RESET_ODB=$(CHECKS)/reset-tree-selftest/$$defect.odb \
+	        RESET_SPEF= RESET_DIR=$(CHECKS)/reset-tree-selftest/$$defect \
+	        > $(CHECKS)/reset-tree-selftest/$$defect.log 2>&1 || exit 1; \
+	done
+	grep -E "^FAIL  core depth .*, 1 at 8;" $(CHECKS)/reset-tree-selftest/level.log
+	grep -E "^FAIL  core depth .*, 1 at 11;" $(CHECKS)/reset-tree-selftest/chain.log
+	grep -E "^FAIL  core branches .*, one on core_reset_" $(CHECKS)/reset-tree-selftest/branch.log
+	grep -E "^FAIL  rst_n spacing .* to rst_n_trunk2" $(CHECKS)/reset-tree-selftest/trunk.log
+	! $(MAKE) --no-print-directory check-reset-tree RESET_DELAY_LIMIT=0.1 \
+	    RESET_DIR=$(CHECKS)/reset-tree-selftest/tight > $(CHECKS)/reset-tree-selftest/tight.log 2>&1
+	grep -E "^FAIL  core delay " $(CHECKS)/reset-tree-selftest/tight.log
+	grep -E "^FAIL  ring delay " $(CHECKS)/reset-tree-selftest/tight.log
+	grep -E "^FAIL  rst_n delay " $(CHECKS)/reset-tree-selftest/tight.log
+	! $(MAKE) --no-print-directory check-reset-tree RESET_ODB=$(CHECKS)/reset-tree-selftest/missing.odb \
+	    RESET_DIR=$(CHECKS)/reset-tree-selftest/missing > $(CHECKS)/reset-tree-selftest/missing.log 2>&1
+	grep "no stage database" $(CHECKS)/reset-tree-selftest/missing.log
+	@echo "check-reset-tree-selftest: the check failed on all seven bad inputs, as it must"
+
+#------------------------------------------------------------------------------
 # Flow constraints, macros and supplies at placement
 #------------------------------------------------------------------------------
 
@@ -553,11 +643,13 @@ check-flow-selftest: $(DEFS)/3_place.def
 # Continuous integration
 #------------------------------------------------------------------------------
 
-# RTL, testbench, coverage and mutants; the flow through placement with its
-# checks; equivalence of the placed netlist; the early sign-off checks.
+# Model tests; RTL, testbench, coverage and mutants; the flow through
+# placement with its checks and the timing of every mode; equivalence of the
+# placed netlist; the early sign-off checks.
 CI_OUT := build/signoff/ci
 
 ci:
+	python3 model/test_model.py
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-flow check-flow-selftest
@@ -576,7 +668,7 @@ HANDOFF_RC    := $(HANDOFF)/logs/parasitics
 HANDOFF_GDS   := $(GDS)/psync.gds
 HANDOFF_MODES := func shift capture
 HANDOFF_FILES := psync.gds psync.lef psync.v $(HANDOFF_MODES:%=psync_%.sdc) psync_slow.lib psync_fast.lib \
-                 psync.spef
+                 psync.spef psync_spares.tsv
 
 # Sessions of the layout tool, as name:view:mode:corner
 HANDOFF_SESSIONS := layout:layout:func:slow $(foreach mode,$(HANDOFF_MODES),$(mode):constraints:$(mode):slow) \
@@ -618,6 +710,9 @@ handoff:
 	  cat $(HANDOFF_RC).spef; } > $(HANDOFF)/psync.spef
 	sed -i '1s|^/\* generated-by: .*\*/$$|/* written by make handoff from the final layout */|' \
 	    $(HANDOFF)/psync_slow.lib $(HANDOFF)/psync_fast.lib
+	SPARES_ODB=$(HANDOFF_ODB) SPARES_LIST=$(HANDOFF)/psync_spares.tsv \
+	    $(PNR_CMD) scripts/write_spares.tcl > $(HANDOFF)/logs/spares.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF)/logs/spares.log; exit 1; }
 	@for file in $(HANDOFF_FILES); do \
 	    test -s $(HANDOFF)/$$file || { echo "handoff: $(HANDOFF)/$$file is missing or empty"; exit 1; }; \
 	done
@@ -628,7 +723,7 @@ handoff:
 #------------------------------------------------------------------------------
 
 RELEASE       := release
-RELEASE_FILES := psync.lef psync_slow.lib psync_fast.lib
+RELEASE_FILES := psync.lef psync_slow.lib psync_fast.lib psync_spares.tsv
 
 release-views:
 	@for file in $(RELEASE_FILES); do \
@@ -699,6 +794,50 @@ check-views-selftest:
 	@echo "check-views-selftest: the check failed on both bad views, as it must"
 
 #==============================================================================
+# Spare cells: count, kinds, spread and ties on the final layout
+#==============================================================================
+
+SPARES_ODB      ?= $(call latest_stage,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)
+SPARES_DIR      ?= $(CHECKS)/spares
+SPARES_SELFTEST ?= $(CHECKS)/spares-selftest
+
+.PHONY: check-spares check-spares-selftest
+
+PROJECT_CHECKS += check-spares
+
+check-spares:
+	@test -f "$(SPARES_ODB)" || { echo "check-spares: no stage database '$(SPARES_ODB)'"; exit 1; }
+	@mkdir -p $(SPARES_DIR)
+	@echo "check-spares: spare cells of $(SPARES_ODB)"
+	$(call logged,SPARES_ODB=$(SPARES_ODB) $(PNR_CMD) scripts/check_spares.tcl,$(SPARES_DIR)/check.log,^(PASS|FAIL|SPARES)|[Ee]rror)
+
+# The check must fail on a layout without its group on ring_clk, on one
+# spare input off its tie, and on a missing database.
+check-spares-selftest:
+	@test -f "$(SPARES_ODB)" || { echo "check-spares-selftest: no stage database '$(SPARES_ODB)'"; exit 1; }
+	rm -rf $(SPARES_SELFTEST) && mkdir -p $(SPARES_SELFTEST)
+	for defect in group input; do \
+	    GOOD_ODB=$(SPARES_ODB) BAD_ODB=$(SPARES_SELFTEST)/$$defect.odb BREAK=$$defect \
+	        $(PNR_CMD) scripts/spares_break.tcl > $(SPARES_SELFTEST)/$$defect-break.log 2>&1 || exit 1; \
+	    ! $(MAKE) --no-print-directory check-spares SPARES_ODB=$(SPARES_SELFTEST)/$$defect.odb \
+	        SPARES_DIR=$(SPARES_SELFTEST)/$$defect > $(SPARES_SELFTEST)/$$defect.log 2>&1 || exit 1; \
+	done
+	grep -E "^FAIL  count .*ring_flop 0 of 4" $(SPARES_SELFTEST)/group.log
+	grep -E "^FAIL  ring spread .* [1-9][0-9]* beyond" $(SPARES_SELFTEST)/group.log
+	grep -E "^FAIL  ties .*_nand2_0/B is open" $(SPARES_SELFTEST)/input.log
+	! $(MAKE) --no-print-directory check-spares SPARES_ODB=$(SPARES_SELFTEST)/missing.odb \
+	    SPARES_DIR=$(SPARES_SELFTEST)/missing > $(SPARES_SELFTEST)/missing.log 2>&1
+	grep "no stage database" $(SPARES_SELFTEST)/missing.log
+	@echo "check-spares-selftest: the check failed on all three bad inputs, as it must"
+
+#==============================================================================
 # Engineering changes on the released layout
 #==============================================================================
 
+
+#==============================================================================
+# Earlier releases, rebuilt from their own commits
+#==============================================================================
+
+include releases.mk
+include eco/metal.mk

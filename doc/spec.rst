@@ -647,6 +647,138 @@ Scan is full scan with eight chains, seven on ``core_clk`` and one on
 ``ring_clk``. Clock gates are the kit's gate with a test enable
 (sg13g2_slgcp_1), driven by ``scan_en``.
 
+11.1 Reset trees
+----------------
+
+Each reset has a buffer tree of its own, built by the flow right after
+global placement and the scan stitching, before any timing or design rule
+repair. Its buffers, its nets and the synchronizer's bypass are marked
+``dont_touch``, so the repairs of placement, clock tree and routing leave
+them as built and detailed placement only legalizes them. The synthesis' own
+buffers on these nets are removed first.
+
+The synchronizer's two flops stay where global placement put them, beside
+their scan neighbours, and move only out of a keep-out. The bypass
+(sg13g2_mux2_2) stands next to the second flop, so that the flop's output
+net stays short and needs no repair. In the functional mode the release
+leaves the second flop on a clock edge, passes the bypass and enters the
+root. In ``scan_mode`` the bypass selects the reset pin, which reaches it
+through a trunk of sg13g2_buf_8 repeaters, run north along the west edge and
+then east. Shift and capture therefore use the same tree as the functional
+mode, and differ from it only ahead of the bypass. The pin trunk also
+carries the asynchronous assertion to the synchronizer flops. Both paths
+are bounded by the 9.7 ns on the reset pins.
+
+The loads are cut into groups by recursive bisection. Each cut may move up
+to half a group from the middle, to the widest gap between neighbouring
+loads in that window, so that no branch spans two separate clusters of
+flops. The cut runs across the axis with the wider gap where that gap is at
+least 40 um (twice the SRAM keep-out), and across the longer side of the
+group otherwise. Every buffer above the leaves drives at least two
+branches, so no buffer only repeats another.
+
+The buffers are placed from the root down. Each one stands at the point of
+its loads' bounding box nearest its driver. Anywhere in that box its own net
+keeps its half-perimeter, and there its input wire is shortest. A point on
+the line of a keep-out's edge is taken instead where it needs less wire to
+the driver and the loads, counted the long way round any SRAM that stands
+across a straight run, because the SRAMs close Metal1 to Metal4. This
+brings the nets that cross an SRAM row to the corridors beside it. No buffer
+stands in an SRAM keep-out or in the placement blockage below row 2, where
+the legalizer would move it far from its loads. Every load lies exactly as
+many levels below the bypass as the plan has. The following table gives the
+plan for the synthesis of release 2.0.
+
+================== ========================== ==========================
+Item               Core reset                 Ring reset
+================== ========================== ==========================
+Synchronizer       ``u_core_reset_sync``      ``u_ring.u_ring_reset_sync``
+Bypass             sg13g2_mux2_2              sg13g2_mux2_2
+Loads              2,442 flops                94 flops, the status reset
+                                              gate and the core's copy of
+                                              the ring reset
+Levels             7                          3
+Fanout per level   2, 2, 2, 2, 4, 8, 8        2, 8, 8
+Buffers per level  sg13g2_buf_16 on levels    sg13g2_buf_4, then
+                   1 to 5, sg13g2_buf_8,      sg13g2_buf_2 on levels 2
+                   sg13g2_buf_4               and 3
+Farthest load      1.9 ns expected,           0.7 ns expected,
+                   2.5 ns at most             1.0 ns at most
+Pin trunk          4 repeaters over 1,600 um, 3 repeaters over 1,120 um,
+                   1.2 ns expected, 1.5 ns    1.1 ns expected, 1.5 ns
+                   at most                    at most
+================== ========================== ==========================
+
+Every net in the design is held to 0.3 pF. Sign-off reads the routes at the
+slow RC corner with 1.12 times the extracted capacitance, so a tree net may
+carry 0.27 pF as extracted. Less the two sg13g2_buf_16 inputs of a two-way
+net (0.032 pF), that is about 1.36 mm of signal wire at 0.173 fF/um. The
+core's flops spread over 2.4 x 1.4 mm in three regions (south of row 2,
+west of it and between the rows), so a net from one buffer to four or more
+branches across a quarter of the core runs longer than that. The four upper
+levels therefore split in two, which halves the region at each level, and
+only the nets of the first two levels cross a row. Below them, a level-5
+group of about 150 flops covers some 0.1 mm\ :sup:`2`, where fanouts of 4, 8
+and 8 keep each net to a few hundred micrometres. Seven levels of fanout 2,
+2, 2, 2, 4, 8 and 8 serve up to 4,096 loads. The ring's flops lie within
+about 150 um of each other, so three levels of sg13g2_buf_2 and sg13g2_buf_4
+reach its 96 loads. The tree check reports the largest net of each level
+against the limit, on the slow extraction once the layout is routed.
+
+Every hop of a pin trunk, from a driver to the farthest load of its net, is
+at most 500 um. Each sg13g2_buf_8 then drives at most about 0.1 pF, and the
+trunk adds about 0.3 ns a hop.
+
+The expected delay is the sum of the levels in the placement estimate at the
+slow corner. The two levels whose nets cross a row take about 0.5 ns each,
+the other sg13g2_buf_16 levels 0.12 to 0.20 ns, the sg13g2_buf_8 level 0.12
+ns and the leaves up to 0.23 ns, about 1.9 ns in all. The estimate leads the
+wires round the SRAMs further than the router does, and the extracted
+routes of the same layout give 1.34 ns. The recovery budget of
+the functional mode is the period less the uncertainty (0.3 ns), the
+recovery time (0.56 ns), the synchronizer's clock to output (0.63 ns), the
+bypass (0.39 ns) and the tree, which leaves about +5.9 ns against the
+required +4.0 ns. In shift and capture the 9.7 ns bound less the recovery
+time, the pin trunk, the bypass and the tree leaves about +5.6 ns. The
+tree's limit of 2.5 ns and the trunk's of 1.5 ns keep both above +4.0 ns
+with at least 0.7 ns to spare for the clock skew and the routed wires.
+
+The status handshake's reset from the core reset (finding F13) passes its
+own ``ring_clk`` synchronizer, its bypass and an AND gate with the ring reset
+to three flops, and needs no tree. The tree buffers are not scan elements.
+
+11.2 Timing of every mode in the flow
+-------------------------------------
+
+The flow times setup, hold, recovery and removal in each of the three modes
+at both corners, with the sign-off constraints, after placement, after the
+clock tree and after the repairs on the detailed routes. The next stage
+starts only when every mode meets its margin. The checks are judged as the
+following table shows.
+
+================== ============================ ============================
+Stage              Judged                       Reported only
+================== ============================ ============================
+Placement          setup, recovery              hold and removal, whose
+                                                ideal clocks mean nothing
+Clock tree         setup, hold, SRAM input      recovery at the fast corner
+                   hold, recovery, removal
+Routing            the same, on the extracted   recovery at the fast corner
+                   routes
+================== ============================ ============================
+
+The routed layout must meet the sign-off margins: func setup at
+least +1.0 ns at the slow corner, hold at least +0.10 ns on every SRAM input
+and at least zero elsewhere at the fast corner, and recovery at least +4.0
+ns at the slow corner in every mode. The reset pins carry no hold
+requirement in shift and capture, so removal is judged in the functional
+mode only. An earlier stage is held to the routed margin less the least
+gain in func setup that has been measured from that stage to the routed
+layout, so that a layout which cannot close stops early and one that can is
+not stopped. Recovery keeps +4.0 ns at every stage, because no stage after
+placement changes the trees. The measured gains are kept with the margins
+in the flow's settings.
+
 12. Size
 ========
 
@@ -720,7 +852,7 @@ Row 2           P1 spectrum at the west end, a corridor of 135 um, pair banks 3 
 South band      sample line and product line side by side from x = 110 um to 1,719 um,  north
                 derotator and P1 detector above them, ring near the ``ring_*`` pins,
                 ``p1_*`` and ``scan_*`` pins east of the lines
-Southwest       ``core_clk`` and ``rst_n`` pins, reset synchronizers
+Southwest       ``core_clk`` and ``rst_n`` pins
 =============== ======================================================================= ===============
 
 The corridor is wider than the plan's 100 um because the core is wider than
@@ -774,3 +906,156 @@ free the vertical routing tracks under the straps, and the drop rose to
 0.093% (run R04).
 The strap pitch is therefore set by the SRAM grids and the via rules, not by
 the drop. The chip's own grid adds its drop on top.
+
+15. Spare cells
+===============
+
+The base layers carry groups of spare gates and flops, so that a later fix
+can be made in the metal and via layers alone. Every group is placed among
+the logic that it serves, and every placed cell of logic has a group within
+200 um. A fix takes the cells that it needs from the groups nearest its
+cone, and the spares that stay unused keep their ties.
+
+15.1 Need
+---------
+
+The need is taken from the fixes made so far. For the RTL changes after the
+freeze, the RTL before and after each change was synthesized with the
+project's synthesis script, and the fan-in cones of the registers that the
+change adds or alters were cut from the new netlist as the ECO stage of
+releases 1.1 and 1.2 cuts them: up to register outputs, ports, constants and
+nets that already feed an unchanged register. For F13 and F14 the cells are
+those that the two ECOs added. The following table gives the result.
+
+=============== ================================ ====== ===================================
+Fix             Change                           Gates  New flops
+=============== ================================ ====== ===================================
+R14 and R15     P2 symbol tags, zero beats       312    25 on ``core_clk`` (16 with reset),
+                after a store timeout                   1 on ``ring_clk`` with reset
+F5              ring chain reset values          47     none
+F13 (ECO 1)     ring side of the status          5      2 on ``ring_clk`` with reset
+                handshake cleared by ``rst_n``
+F14 (ECO 2)     spectrum buffer free one cycle   5      none
+                after the decode result
+=============== ================================ ====== ===================================
+
+The change for R14 and R15 also added four input pins (``car_tuser[7:4]``),
+so it could not have been made in metal. Its logic is still counted, because
+a change of that size inside the block can come again. The cones of F5 copy
+the whole shift and load logic of the 14 ring registers involved. Made by
+hand, the same fix needs an inverter at D and one at Q of each of the five
+chain bits that now reset to one (10 inverters), because every flop of the
+kit resets to zero.
+
+15.2 Kinds and counts
+---------------------
+
+Each kind that the fixes needed is mapped onto a spare kind that can take its
+place, with an inverter where the polarity differs (nand2b, and2 and a21o,
+for example). The plan holds twice the largest need of any one fix, so that
+two more fixes of that size can still be made. R14 and R15 set every gate
+count and the ``core_clk`` flops, and F13 sets the ``ring_clk`` flops. The
+kinds and counts are given in the following table.
+
+=========== ==================== ================================== ======= ========= =========
+Spare kind  Cell                 Takes the place of                 Largest Planned   In each
+                                                                    need    at least  group
+=========== ==================== ================================== ======= ========= =========
+inv         sg13g2_inv_2         inverters                          83      166       3
+buf         sg13g2_buf_4         buffers, long wires                29      58        1
+nand2       sg13g2_nand2_1       nand2, nand2b, and2                38      76        2
+nor2        sg13g2_nor2_1        nor2, nor2b, or2                   28      56        1
+a21oi       sg13g2_a21oi_1       a21oi, a21o                        23      46        1
+o21ai       sg13g2_o21ai_1       o21ai                              19      38        1
+a22oi       sg13g2_a22oi_1       a22oi, a221oi                      44      88        2
+xor2        sg13g2_xor2_1        xor2, xnor2                        19      38        1
+nand3       sg13g2_nand3_1       nand3, nand3b, nand4, and3, and4   14      28        1
+nor3        sg13g2_nor3_1        nor3, nor4, or3, or4               16      32        1
+mux2        sg13g2_mux2_1        mux2                               1       2         1
+and2        sg13g2_and2_1        and2                               1       60        1
+nor2b       sg13g2_nor2b_1       nor2b                              1       60        1
+nand4       sg13g2_nand4_1       nand4                              1       60        1
+nor4        sg13g2_nor4_1        nor4                               1       60        1
+core flop   sg13g2_sdfrbpq_1     register on ``core_clk``           25      50        1
+ring flop   sg13g2_sdfrbpq_1     register on ``ring_clk``           2       4         4, ring
+                                                                                      groups only
+=========== ==================== ================================== ======= ========= =========
+
+The last four kinds were added after the metal-only rehearsal of section
+15.6, in which the and2 of F13 and the nor4 and nor2b of F14 each took two or
+three spares of the kinds above, 15 spares for the 9 cells of the two cones.
+One of each in every group lets such a cell take one spare.
+
+Every flop of the kit has a reset pin, so one flop kind serves registers with
+and without reset. A spare flop has its reset pin tied high, and a fix that
+needs a reset connects it to the nearest net of its domain's reset tree. A
+register that resets to one is a spare flop with an inverter at D and one at
+Q. Each group also holds tie cells, one tie low for every 8 tied inputs and
+one tie high for the flops' resets, so that no tie net exceeds the kit's
+fanout limit.
+
+A group holds 19 gates, one flop (four in a ring group) and 7 tie cells,
+about 300 um2. The
+number of groups follows from the spread below, and the gate counts per
+group are set so that the planned totals hold from 60 groups up.
+
+15.3 Spread
+-----------
+
+The reach of a group is 200 um (Manhattan). A spare that a fix takes adds at
+most a detour of 400 um of wire, about 69 fF at the flow's 0.173 fF/um. A
+sg13g2_nand2_1 drives that in about 0.42 ns more at the slow corner (6.1 ps/fF
+at an input slew of 0.17 ns), less than half of the functional setup margin
+of 1.0 ns, and the group's sg13g2_buf_4 (1.1 ps/fF) takes a longer wire for
+76 ps. A single gate of drive 1 reaches the kit's slew limit of 2.5 ns only at
+about 0.29 pF, or 1,700 um of wire, so the reach is set by delay and not by
+slew.
+
+The groups are placed in two passes after global placement. The core is cut
+into tiles of 200 um, and every tile with at least 20 cells of logic gets a
+group at the mean place of those cells. A further group then goes to every
+stretch of logic still out of reach, at the mean place of its stray cells.
+Insertion works to 180 um, which leaves 20 um for legalization and for the
+cells that repair adds later. Buffers are
+not counted as logic, because repair places them on long wires between the
+SRAMs, where no fix needs a gate. The register ring on ``ring_clk`` gets
+groups of its own in the same way, each with four ``ring_clk`` flops, so that
+every ring register has one within reach.
+
+15.4 Insertion, clock and scan
+------------------------------
+
+A step of the placement stage inserts the groups after global placement,
+ahead of the scan stitching and the reset trees. Spare cells are named
+``spare_<group>_<kind>_<index>`` (``core_flop`` and ``ring_flop`` for the
+flops, ``tielo`` and ``tiehi`` for the ties). Every gate input is tied low,
+and gates and tie cells are marked ``dont_touch``, so that repair, resizing
+and buffer removal leave them as they are. Detailed placement and fill move
+them like any other cell.
+
+The spare flops are left free, because the tree builder stops on a
+``dont_touch`` sink. Each flop's clock pin is on the port net of its domain,
+so the tree builder takes it as a sink. D is tied low, the reset pin is tied
+high and the scan enable is on ``scan_en``.
+
+The spare flops join the scan chains. The ``core_clk`` flops are stitched
+into the seven core chains by place, and the ``ring_clk`` flops into chain 7.
+A spare flop that a fix takes is then already on a chain, so the fix rewires
+only D, the reset and the loads of Q, and the new register is tested with the
+rest. An unused spare shifts like every other flop and captures its tied D.
+The chains grow by the number of spare flops.
+
+15.5 Checks and hand-off
+------------------------
+
+``make check-spares`` checks the final layout: the count of every kind
+against the planned totals, the full kind list in every group, every cell of
+logic and every ring register within reach of a group, and every input of an
+unused spare on a tie cell, with gates and ties ``dont_touch``. A spare that a
+fix has taken is reported as in use. ``make check-spares-selftest`` damages
+copies of the layout and must see the check fail on a missing group, on a
+spare input off its tie and on a missing database.
+
+The spare list (``psync_spares.tsv``) gives the instance, cell, clock domain
+and place of every spare gate and flop. ``make handoff`` writes it from the
+final layout with the other hand-off views, and the release keeps a copy.

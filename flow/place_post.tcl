@@ -4,5 +4,11 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 
+# Spare cells, whose flops the chains take in
+source [file join $flow_dir spares.tcl]
+
 # Scan chains
 source [file join $flow_dir scan_stitch.tcl]
+
+# Reset trees, before the placement's repair
+source [file join $flow_dir reset_tree.tcl]

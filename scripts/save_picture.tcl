@@ -165,7 +165,7 @@ if {$view in {eco eco_zoom}} {
     set rerouted {}
     set changes [open $::env(PICTURE_CHANGES)]
     while {[gets $changes line] >= 0} {
-        if {[regexp {^instance added +(\S+)} $line -> name]} {
+        if {[regexp {^(?:instance added|spare used) +(\S+)} $line -> name]} {
             lappend added $name
         } elseif {[regexp {^net rerouted +(\S+)} $line -> name]} {
             lappend rerouted $name
@@ -213,11 +213,16 @@ if {$view in {eco eco_zoom}} {
         set pixels 500
         set options [concat {*}[hide Layers/* Nets/* Instances/Physical/* Blockages/*]]
     } else {
-        # The ECO's cells carry its number in their prefix.
-        if {![regexp {^eco([0-9]+)_} [lindex $added 0] -> number]} {
+        # The ECO's cells carry its number in their prefix, and spare cells
+        # mark a metal-only change.
+        if {[regexp {^eco([0-9]+)_} [lindex $added 0] -> number]} {
+            set label "ECO $number"
+        } elseif {[string match spare_* [lindex $added 0]]} {
+            set label "metal-only ECO"
+        } else {
             error "save_picture: no ECO number in the name of [lindex $added 0]"
         }
-        gui::add_label [expr {[microns $x0] + 40}] [microns $y0] "ECO $number" "left center" white 14
+        gui::add_label [expr {[microns $x0] + 40}] [microns $y0] $label "left center" white 14
     }
 }
 
