@@ -27,7 +27,7 @@ SIGNOFF_SDC   := constraints/psync.sdc
 FLOW_SDC      := constraints/psync_flow.sdc
 FLOW_CONFIG   := flow/config.mk
 FLOOR_SCRIPTS := flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/floorplan.tcl \
-                 flow/pins.tcl flow/pdn.tcl
+                 flow/pins.tcl flow/pins_release.tcl flow/pins_release.tsv flow/pdn.tcl
 PLACE_SCRIPTS := flow/place_post.tcl flow/spares.tcl flow/scan_stitch.tcl flow/reset_plan.tcl flow/reset_tree.tcl
 CTS_CONFIG    := flow/cts.mk
 CTS_SCRIPTS   := flow/cts_pre.tcl flow/cts_trunk.tcl flow/cts_post.tcl
@@ -213,7 +213,8 @@ $(GDS)/psync.gds: $(DEFS)/6_final.def
 # Pictures of the placed and routed layout
 #------------------------------------------------------------------------------
 
-pictures: $(PICTURES)/placed.png $(PICTURES)/routed.png $(PICTURES)/clock.png $(PICTURES)/congestion.png
+pictures: $(PICTURES)/placed.png $(PICTURES)/routed.png $(PICTURES)/clock.png $(PICTURES)/congestion.png \
+          $(PICTURES)/spares.png
 
 # Highlights, labels and heat maps need OpenROAD's GUI, which runs headless
 # on the offscreen platform. The congestion view routes the design again,
@@ -225,6 +226,8 @@ $(PICTURES)/placed.png: PICTURE_VIEW = density
 $(PICTURES)/placed.png: $(DEFS)/3_place.def
 $(PICTURES)/routed.png: PICTURE_VIEW = wires
 $(PICTURES)/routed.png: $(DEFS)/6_final.def
+$(PICTURES)/spares.png: PICTURE_VIEW = spares
+$(PICTURES)/spares.png: $(DEFS)/6_final.def
 $(PICTURES)/clock.png: PICTURE_VIEW = clock
 $(PICTURES)/clock.png: $(DEFS)/6_final.def
 $(PICTURES)/congestion.png: PICTURE_VIEW = congestion
@@ -381,14 +384,17 @@ early: $(DEFS)/3_place.def
 # The project's own checks, which the sign-off command does not make
 PROJECT_CHECKS ?= check-floorplan check-scan check-xprop check-clock
 
-# Every stage to GDS, the whole sign-off run and the project's checks, then
-# the metal-only rehearsal on its scratch base with its own sign-off. The
-# checks run even where sign-off fails, and the target fails if any part does.
-signoff: $(GDS)/psync.gds handoff
+# Every stage to GDS with the hand-off views, and the metal-only rehearsal
+# on its scratch base, then both sign-off runs side by side and the
+# project's checks of each. The checks run even where sign-off fails, and the
+# target fails if any part does.
+signoff: $(GDS)/psync.gds handoff eco-metal
+	{ $(METAL_SIGNOFF_CMD); echo $$? > $(METAL_OUT).status; } > $(METAL_OUT).log 2>&1 & \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT); verdict=$$?; \
+	wait; cat $(METAL_OUT).log; metal=$$(cat $(METAL_OUT).status); \
 	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS); checks=$$?; \
-	$(MAKE) --no-print-directory metal-signoff; metal=$$?; \
-	test $$verdict -eq 0 && test $$checks -eq 0 && test $$metal -eq 0
+	$(MAKE) --no-print-directory metal-checks; metal_checks=$$?; \
+	test $$verdict -eq 0 && test $$checks -eq 0 && test "$$metal" = 0 && test $$metal_checks -eq 0
 
 check-floorplan: $(DEFS)/2_floorplan.def $(DEFS)/3_place.def
 	CHECK_STAGE=floorplan CHECK_DEF=$(DEFS)/2_floorplan.def $(CHECK_CMD)
@@ -774,6 +780,18 @@ check-views:
 	@grep -E '^(PASS|FAIL|pins|ABSTRACT)|[Ee]rror' $(VIEWS_CHECK)/abstract.log; \
 	tclsh scripts/compare_views.tcl $(VIEWS_CHECK) > $(VIEWS_CHECK)/compare.txt 2>&1; status=$$?; \
 	cat $(VIEWS_CHECK)/compare.txt; grep -q "^ABSTRACT PASS" $(VIEWS_CHECK)/abstract.log && test $$status -eq 0
+
+# Pins of the release abstract that differ from release 1.0's, for the chip
+RELEASE_1_0 := 5d6327b7bf1b990ca052c38c266f15c0fcf76f29
+
+.PHONY: lef-differences
+
+lef-differences: $(RELEASE)/psync.lef
+	mkdir -p $(CHECKS)
+	git show $(RELEASE_1_0):release/psync.lef > $(CHECKS)/psync_1.0.lef
+	python3 scripts/lef_differences.py $(CHECKS)/psync_1.0.lef $< "release 1.0" "release 2.0" \
+	    > $(RELEASE)/psync_lef_differences.tsv
+	awk -F'\t' '!/^#/ {print $$2}' $(RELEASE)/psync_lef_differences.tsv | sort | uniq -c
 
 # The check must fail on a slow model without the arcs of req_valid, and on
 # an abstract without the pin est_tlast.

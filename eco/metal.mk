@@ -107,8 +107,10 @@ metal-checks:
 	    CHECKS=$(CHECKS)/metal || status=1; \
 	exit $$status
 
+METAL_SIGNOFF_CMD = signoff run $(METAL_CONFIG) -j $(THREADS) --out $(METAL_OUT) -D metal=$(METAL) -D fixed=$(BUILD)
+
 metal-signoff: eco-metal
-	signoff run $(METAL_CONFIG) -j $(THREADS) --out $(METAL_OUT) -D metal=$(METAL) -D fixed=$(BUILD); verdict=$$?; \
+	$(METAL_SIGNOFF_CMD); verdict=$$?; \
 	$(MAKE) --no-print-directory metal-checks; checks=$$?; \
 	test $$verdict -eq 0 && test $$checks -eq 0
 

@@ -65,6 +65,11 @@ export MACRO_PLACE_HALO     = 20 20
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
 
+# Every signal pin keeps its release 1.0 place. Given as the footprint
+# script, the table also stops the placement stage from placing the pins
+# again by the cells they reach.
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins_release.tcl
+
 export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
 
 #------------------------------------------------------------------------------

@@ -307,6 +307,10 @@ foreach clock {core_clk ring_clk} {
 # Timing repair and legalization
 #------------------------------------------------------------------------------
 
+# Setup is repaired up to the routed layout's functional margin, not to zero,
+# because SRAM read paths cross the stage's own margin by a few tens of ps
+# from one placement to the next and gain too little on the way to routing.
+set ::env(SETUP_SLACK_MARGIN) 1.0
 repair_design_helper
 repair_timing_helper
 detailed_placement

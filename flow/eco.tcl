@@ -104,10 +104,11 @@ set nets_before      [snapshot_nets]
 
 global_route -start_incremental
 
-# Hold into this kit's SRAMs needs 0.1 ns in hand at the fast corner, and
-# every other endpoint gets the same margin, since the buffers are cheap.
+# Setup is repaired up to the functional margin of 1.0 ns. Hold into this
+# kit's SRAMs needs 0.1 ns in hand at the fast corner, and every other
+# endpoint gets the same margin, since the buffers are cheap.
 repair_design
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
+repair_timing -setup -setup_margin 1.0 -repair_tns 100
 repair_timing -hold -hold_margin 0.10 -setup_margin 0.05
 
 # Cells the repair left alone stay where they are.

@@ -100,6 +100,9 @@ set_io_pin_constraint -pin_names [ports {scan_*}] -region bottom:[expr {$p1_x0 +
 
 place_pins -hor_layers Metal3 -ver_layers Metal2
 
+# Release 1.0's places, which every later release keeps
+source [file join [file dirname [file normalize [info script]]] pins_release.tcl]
+
 # Fixed, so that the flow's own pin placement leaves them where they are
 foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {

@@ -98,6 +98,10 @@ foreach inst [$block getInsts] {
     }
     if {[$master isBlock] || [$master getType] ne "CORE"} continue
     if {[regexp {^sg13g2_(tie|fill|decap|antenna|buf_|dlygate)} [$master getName]]} continue
+
+    # Repair buffers long wires with inverter pairs as well, where no fix
+    # needs a gate.
+    if {[string match rebuffer* $name] && [string match sg13g2_inv_* [$master getName]]} continue
     lappend logic [centre $inst]
     set clock [$inst findITerm CLK]
     if {$clock ne "NULL" && [$inst findITerm SCD] ne "NULL" && [clock_port $clock] eq "ring_clk"} {

@@ -226,6 +226,48 @@ if {$view in {eco eco_zoom}} {
     }
 }
 
+#------------------------------------------------------------------------------
+# Spare cells and reset trees
+#------------------------------------------------------------------------------
+
+# Spare gates in yellow, spare flops on core_clk in cyan and on ring_clk in
+# magenta, the reset trees' buffers in red, over the cell density.
+if {$view eq "spares"} {
+    set counts [dict create gate 0 core 0 ring 0 reset 0]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[regexp {^spare_[0-9]+_(core|ring)_flop_} $name -> domain]} {
+            gui::highlight_inst $name [expr {$domain eq "core" ? 2 : 5}]
+            dict incr counts $domain
+        } elseif {[regexp {^spare_[0-9]+_} $name] && ![regexp {_tie(lo|hi)_} $name]} {
+            gui::highlight_inst $name 1
+            dict incr counts gate
+        } elseif {[regexp {^(core|ring)_reset(_[0-9]+)*$|^(ring_)?rst_n_trunk[0-9]+$} $name]} {
+            gui::highlight_inst $name 4
+            dict incr counts reset
+        }
+    }
+    dict for {kind count} $counts {
+        if {!$count} {
+            error "save_picture: no $kind cell to mark"
+        }
+    }
+    set key_x [expr {[microns [$die xMin]] + 0.72 * $width}]
+    set key_y [expr {[microns [$die yMin]] + 0.22 * [microns [$die dy]]}]
+    foreach {text color} {"spare gates" yellow "spare flops, core_clk" cyan "spare flops, ring_clk" magenta
+                          "reset tree buffers" red} {
+        gui::add_label $key_x $key_y $text "left center" $color 14
+        set key_y [expr {$key_y - 60}]
+    }
+    gui::set_heatmap Placement GridX 30
+    gui::set_heatmap Placement GridY 30
+    gui::set_heatmap Placement Alpha 30
+    gui::set_heatmap Placement ShowLegend 0
+    set pixels  900
+    set options [concat {*}[hide Layers/* Nets/* Instances/StdCells/* Instances/Physical/* Blockages/*]]
+    lappend options -display_option {{Heat Maps/Placement Density} true}
+}
+
 if {![info exists pixels]} {
     error "save_picture: unknown view $view"
 }

@@ -228,3 +228,7 @@ built     = "build/handoff/psync_slow.lib"
 [[rebuilt]]
 committed = "release/psync_fast.lib"
 built     = "build/handoff/psync_fast.lib"
+
+[[rebuilt]]
+committed = "release/psync_spares.tsv"
+built     = "build/handoff/psync_spares.tsv"

@@ -146,9 +146,9 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# Every net whose pins the change moves, as the change log lists them: the
-# new nets between spares, the nets that gain or lose a load (tie nets of
-# the spares taken included), and none that the router moved besides.
+# Every net whose pins the change moves, as the change log lists them (the
+# new nets between spares, the nets that gain or lose a load, tie nets of
+# the spares taken included), and the two neighbours that the router moved.
 [[goal]]
 figure = "nets_rerouted"
 max    = 37
