@@ -158,13 +158,13 @@ testbenches and the flow. They are listed with the same columns.
    * - F13
      - A core reset alone cleared the core's status request and its acknowledge synchronizer, while the ring still raised its acknowledge for a request sampled before the reset, up to three ``ring_clk`` periods later. The core's new request, three cycles after the reset, took that acknowledge and fell between two ring edges, so ``core_reset`` was lost, no configuration transfer followed, and the core ran on the reset configuration (``p1_thresh`` 0xFFFF programmed, loop off, a one-beat symbol with ``car_tuser`` 7, ``rst_n`` low for two cycles while the ring's synchronizer held the request: bit 39 clear, and a P1 at a fractional offset detected with the reset threshold).
      - high
-     - ECO 1: the ring's side of the status handshake is also cleared by ``rst_n``, through a ``ring_clk`` reset synchronizer that asserts at once, so no acknowledge outlives the request it answers, for any clock ratio (specification 9, interface 4.6). The configuration handshake across a ring reset relies on ``core_clk`` being faster than ``ring_clk``, which is now stated. Patched onto the release layout (run R09).
-     - bench ``ring_reset`` of ECO 1 (both resets swept across both transfers); planted fault ``status_handshake_1p0``
+     - ECO 1: the ring's side of the status handshake is also cleared by ``rst_n``, through a ``ring_clk`` reset synchronizer that asserts at once, so no acknowledge outlives the request it answers, for any clock ratio (specification 9, interface 4.6). The configuration handshake across a ring reset relies on ``core_clk`` being faster than ``ring_clk``, which is now stated. Patched onto the release layout (run R09), and part of the RTL from release 2.0.
+     - bench ``ring_reset`` (both resets swept across both transfers); planted fault ``status_handshake_1p0``
    * - F14
      - Between symbols ``car_tready`` follows the P2 front end's choice, which reads its registered ``result_held``. The decoder raised ``buffer_free`` and ``dec_stb`` in the same cycle after its REPORT state (r + 1), and ``result_held`` rose only at r + 2, so the front end saw a free buffer and no result at r + 1 and raised ``car_tready`` at r + 2 with the store still READY. A P2 symbol of the last frame in the store (no release, no timeout), a new P1 detected and decoded, and the first beat of the new frame's first P2 symbol held on the port while the decoder runs: the beat was taken at r + 2, the symbol was dropped with ``p2_dropped`` set, and every later symbol of the frame took an l one too low, so the next admitted one came out with negated estimates (interface 4.2, specification 6.5).
      - high
-     - ECO 2: the decoder shows the spectrum buffer free only from r + 2, once the front end holds the result (specification 5.5), so no first beat is taken between the result and its flag. The front end is unchanged. Fixing the front end instead (reading ``result_held``'s next value) was built and routed first: it needs a new 1.8 mm wire from the result flag to the carrier port's logic, and its crossing of the core reset tree took 0.08 ps from the scan recovery margin. The decoder's fix uses the existing ``buffer_free`` wire. Class search: see section 4. Patched onto the release 1.1 layout (run R10).
-     - bench ``review`` of ECO 2 (first beat test, 36 points, and the ``car_tready`` assertion in every run); planted faults ``p2_ready_1p1`` and ``p2_ready_late``
+     - ECO 2: the decoder shows the spectrum buffer free only from r + 2, once the front end holds the result (specification 5.5), so no first beat is taken between the result and its flag. The front end is unchanged. Fixing the front end instead (reading ``result_held``'s next value) was built and routed first: it needs a new 1.8 mm wire from the result flag to the carrier port's logic, and its crossing of the core reset tree took 0.08 ps from the scan recovery margin. The decoder's fix uses the existing ``buffer_free`` wire. Class search: see section 4. Patched onto the release 1.1 layout (run R10), and part of the RTL from release 2.0.
+     - bench ``review`` (first beat test, 36 points, and the ``car_tready`` assertion in every run); planted faults ``p2_ready_1p1`` and ``p2_ready_late``
    * - F15
      - Pair m is the half sum and half difference of pilots 6m and 6m + 3, so it measures the channel about carrier 6m + 1.5, but the interpolator placed it on carrier 6m. The specification held the rule, so the model and the RTL shared it and the bit-exact bench could not see it, and the model's own channel test spread its paths over N/256 only. 8K normal mode, MISO, second transmitter silent, no noise, one path delayed N/64 (128 samples): at carrier 600 the first transmitter's estimate was (-996, -739) against a true (-885.8, -885.8), a turn of 8.4 degrees and an error of 14.7%, and the error over the symbol was 15.0% rms (3.7% at N/256, 31% at N/32).
      - high
@@ -174,7 +174,7 @@ testbenches and the flow. They are listed with the same columns.
      - ``p1_thresh`` 0, ``loop_en`` 1, silent input. The detection's product P is zero, the CORDIC took its negative branch at every step and gave theta = -18,182, and the loop loaded the frequency word with -1,163,648 (-0.277 of a P1 carrier, about -2.5 kHz), which the next real P1 had to remove.
      - low
      - A zero P gives theta = 0, so such a detection leaves F unchanged (specification 4.6). Specification, model and RTL changed together, and the bench vectors were generated again.
-     - model test ``test_zero_vector_offset``, which fails on release 1.2 with "silent input gives theta -18182 and frequency word -1163648"; bench ``ring`` (a detection on zero samples with threshold 0 and the loop on, then a tone that must leave unchanged), which fails on the RTL of release 1.2 with "frequency word moved by a detection on silent input"; P1 results of the zero detections in bench ``review`` (first beat case)
+     - model test ``test_zero_vector_offset``, which fails on release 1.2 with "silent input gives theta -18182 and frequency word -1163648"; bench ``ring`` (a detection on zero samples with threshold 0 and the loop on, then a tone that must leave unchanged), which fails on the RTL of release 1.2 with "frequency word moved by a detection on silent input"; P1 results of the zero detections in bench ``review`` (first beat case); planted fault ``zero_vector_turns``
 
 3. Second plan review
 =====================

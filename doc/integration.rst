@@ -490,3 +490,28 @@ proportion to its amplitude, so the figures of the longest delay, times the
 sum of the path amplitudes, bound the rms error of either estimate. The
 first transmitter's estimate carries the leakage of the second
 transmitter's paths, and the reverse.
+
+10. Spare cells and metal-only changes
+======================================
+
+From release 2.0 the base layers carry spare cells, so that a later fix of
+the block can be made in Metal1 to Metal5 and Via1 to Via4 alone, after the
+chip's base masks are ordered. TopVia1, TopMetal1, TopVia2 and TopMetal2 are
+not touched by such a fix, so the block's straps and pins, and the chip's
+grid and wires above the block, stay as they are.
+
+The spares stand in groups spread over the core, each within 200 um of the
+logic that it serves (specification, section 15). The hand-off list
+``psync_spares.tsv`` gives every spare's instance, cell, clock domain and
+place. Unused spare gates have every input tied low and drive nothing.
+Spare flops are on their domain's clock tree and on the scan chains, with D
+tied low and the reset held off, so they shift and capture like any other
+flop and the chain lengths of section 5 include them.
+
+A metal-only fix is made by the block's own ECO stage (specification,
+section 15.6) and signed off by its own configuration, which holds the base
+layers, pins and outline and allows no cell change. The chip team then
+takes the new GDS, netlist, SPEF and timing models; the LEF abstract stays
+that of release 1.0. The stage was rehearsed on release 2.0's flow by fixing
+findings F13 and F14 on a layout built with both faults put back (run record
+R11).

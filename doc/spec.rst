@@ -1015,9 +1015,9 @@ The groups are placed in two passes after global placement. The core is cut
 into tiles of 200 um, and every tile with at least 20 cells of logic gets a
 group at the mean place of those cells. A further group then goes to every
 stretch of logic still out of reach, at the mean place of its stray cells.
-Insertion works to 180 um, which leaves 20 um for legalization and for the
-cells that repair adds later. Buffers are
-not counted as logic, because repair places them on long wires between the
+Insertion works to 180 um, which leaves 20 um for legalization. Buffers,
+and the inverters that timing repair adds in pairs in place of buffers
+(named ``rebuffer``), are not counted as logic, because repair places them on long wires between the
 SRAMs, where no fix needs a gate. The register ring on ``ring_clk`` gets
 groups of its own in the same way, each with four ``ring_clk`` flops, so that
 every ring register has one within reach.
@@ -1059,3 +1059,34 @@ spare input off its tie and on a missing database.
 The spare list (``psync_spares.tsv``) gives the instance, cell, clock domain
 and place of every spare gate and flop. ``make handoff`` writes it from the
 final layout with the other hand-off views, and the release keeps a copy.
+
+15.6 Metal-only changes
+-----------------------
+
+A fix after the base layers are ordered is made by ``make eco-metal`` on the
+final database, in the following steps.
+
+1. The fixed RTL is synthesized with the project's script and constraints.
+   The registers whose next state changes are listed, and the fan-in cone of
+   each is cut from the new netlist up to register outputs, ports,
+   constants and nets that already feed an unchanged register.
+2. Every cell of the cones is mapped onto a free spare of the same function
+   nearest the cone's loads, or onto a fixed set of spare kinds that give the
+   same function (for example nand2 and an inverter for and2). A new
+   register takes a spare flop of its clock domain. A kind that no group can
+   supply stops the stage.
+3. Spare inputs leave their tie nets for the functional nets, outputs go to
+   the loads, and the old driver of a changed register input is
+   disconnected, with its inputs tied. No cell is added, removed, moved or
+   resized, and fill stays in place.
+4. The touched nets lose their wires, and incremental global and detailed
+   routing reconnect them. The stage fails on a router violation, an
+   antenna violation, an unrouted net or a changed cell, and logs the spare
+   that took each gate and the wire of each rerouted net by layer.
+5. The flow's final report, extraction and GDS steps follow, and the change
+   is judged by its own sign-off configuration, whose frozen table holds the
+   base layers and the top layers and whose goals allow no cell change.
+
+The rehearsal builds a scratch base with the release flow from the RTL with
+the faults of F13 and F14 put back, and fixes both on that layout with this
+stage. Its results are given in run record R11.

@@ -2,19 +2,19 @@ name,figure,value
 psync,bench_p1_decode_cycles,8819
 psync,bench_p2_symbol_cycles,6961
 psync,bench_req_latency_cycles,10
-psync,cell_area_um2,821475
+psync,cell_area_um2,850313
 psync,core_area_um2,5.44041e+06
 psync,die_area_um2,5.54207e+06
-psync,excepted_endpoints,10404
+psync,excepted_endpoints,10502
 psync,exceptions,12
-psync,hold_slack_ns,0.118658
+psync,hold_slack_ns,0.128815
 psync,max_delays_ns,9.7
 psync,period_ns,9.708
-psync,power_mw,43.9731
-psync,setup_slack_ns,1.14322
-psync,synth_cells,42941
-psync,timed_endpoints,48032
-psync,wire_length_um,2.76342e+06
+psync,power_mw,44.7895
+psync,setup_slack_ns,1.11571
+psync,synth_cells,42643
+psync,timed_endpoints,48465
+psync,wire_length_um,2.80672e+06
 psync-eco1,bench_p1_decode_cycles,8819
 psync-eco1,bench_p2_symbol_cycles,6961
 psync-eco1,bench_req_latency_cycles,10
@@ -47,3 +47,19 @@ psync-eco2,setup_slack_ns,1.14322
 psync-eco2,synth_cells,42805
 psync-eco2,timed_endpoints,48048
 psync-eco2,wire_length_um,2.76657e+06
+psync-metal,bench_p1_decode_cycles,8819
+psync-metal,bench_p2_symbol_cycles,6961
+psync-metal,bench_req_latency_cycles,10
+psync-metal,cell_area_um2,854849
+psync-metal,core_area_um2,5.44041e+06
+psync-metal,die_area_um2,5.54207e+06
+psync-metal,excepted_endpoints,10502
+psync-metal,exceptions,12
+psync-metal,hold_slack_ns,0.120591
+psync-metal,max_delays_ns,9.7
+psync-metal,period_ns,9.708
+psync-metal,power_mw,44.8642
+psync-metal,setup_slack_ns,1.39352
+psync-metal,synth_cells,42643
+psync-metal,timed_endpoints,48456
+psync-metal,wire_length_um,2.7643e+06
