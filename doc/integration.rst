@@ -30,9 +30,15 @@ Outline            2,627.52 x 2,109.24 um       5,542,070 um2
 Core               2,607.36 x 2,086.56 um       lower left corner at (10.08, 11.34)
 Rows               552 rows of 3.78 um          5,432 sites of 0.48 um
 SRAMs              eight                        three 512x64 and five 1024x64
-Placed cells       52,156                       run R10
-Cell area          821,698 um2                  run R10, SRAMs excluded
+Logic cells        40,526                       run R11, synthesis netlist
+Placed cells       54,179                       run R11
+Spare cells        1,726 and 604 ties           run R11, section 10
+Cell area          850,313 um2                  run R11, SRAMs excluded
 ================== ============================ ======================================
+
+The logic cells are counted in the synthesis netlist without buffers and tie
+cells, as the sign-off command counts them. The spare cells are 1,634 gates
+and 92 flops.
 
 The strip of about 10 um between the core and the outline holds no cells.
 The pins lie on the outline itself.
@@ -42,8 +48,9 @@ The pins lie on the outline itself.
 
 Each interface has its own range on one edge. The pins of the west and east
 edges are on Metal3 and those of the north and south edges on Metal2. The
-ranges are the regions given to the pin placement, and the exact positions
-are in the hand-off abstract. They are listed in the following table.
+ranges are the regions given to the pin placement of release 1.0, and the
+exact positions are in the hand-off abstract. They are listed in the
+following table.
 
 =============== ================================== ====== ======= ======== ====================
 Interface       Ports                              Pins   Edge    Layer    Range (um)
@@ -64,6 +71,27 @@ request and estimate range spans the height of channel A between the two
 north rows of SRAMs. The ring range includes ``ring_clk`` and ``ring_rst_n``.
 The function of each port is given in the Puckerbrush-PSYNC interface,
 section 1.
+
+Release 2.0 keeps every pin of release 1.0, with the same name, layer and
+shape, and the outline of release 1.0, so a top built against the release
+1.0 abstract needs no change. The abstracts differ only in the antenna areas
+of 233 pins, which depend on the cells behind the pins. The changes are
+summarized in the following table.
+
+================== ========================= ===== =================================================
+Field              Pins                      Count Interfaces
+================== ========================= ===== =================================================
+ANTENNAGATEAREA    inputs                    83    ``car_tdata``, ``car_tuser``, ``smp_in_data``,
+                                                   ``smp_in_valid``, ``est_tready``, ``ring_upd``,
+                                                   ``scan_en``, ``scan_in``
+ANTENNADIFFAREA    outputs                   150   ``est_tdata``, ``est_tvalid``, ``p1_data``,
+                                                   ``smp_out_data``, ``smp_out_valid``,
+                                                   ``ring_sdo``, ``scan_out``
+================== ========================= ===== =================================================
+
+The hand-off file ``psync_lef_differences.tsv`` gives each changed pin with
+its release 1.0 and release 2.0 value. The chip's antenna check of the wires
+to these pins must use the release 2.0 values.
 
 1.3 Keep-out
 ------------
@@ -124,11 +152,15 @@ following table.
 ============================ ============ ============================
 Figure                       Value        Source
 ============================ ============ ============================
-Workload power               44.0 mW      run R10, typical corner
-Supply current               about 37 mA  run R10, at 1.2 V
-Static drop                  0.212 %      run R10
+Workload power               44.8 mW      run R11, typical corner
+Supply current               about 37 mA  run R11, at 1.2 V
+Static drop on VDD           0.182 %      run R11, 2.18 mV
+Static drop on VSS           0.184 %      run R11, 2.21 mV
 Limit of the specification   3 %          per rail
 ============================ ============ ============================
+
+The largest drop of each rail lies near the carrier pins on the north edge,
+at (950, 2,079) um on VDD and (985, 2,090) um on VSS.
 
 The specification's limit of 3% holds for the block alone. The chip's drop
 from its supply to the straps adds to the block's, so the chip must share
@@ -153,23 +185,22 @@ The delays from the pin at the slow corner are given in the following table.
 =============================================== ================== ======= ==================================
 Figure                                          Value              Limit   Source
 =============================================== ================== ======= ==================================
-Mean clock arrival at the registers             1.664 ns                   run R10, sign-off
-Skew at the registers                           0.197 ns           0.6 ns  run R10, sign-off
-Registers on port paths, spread about the mean  0.064 ns                   run R10, sign-off port skew
-Largest insertion delay                         1.785 ns           2.7 ns  run R10, clock check
-Skew with the SRAM clock pins                   0.375 ns           0.6 ns  run R10, clock check
-SRAM clock pins ahead of their read registers   0.204 to 0.326 ns  0.4 ns  run R10, clock check
+Mean clock arrival at the registers             1.649 ns                   run R11, sign-off
+Skew at the registers                           0.200 ns           0.6 ns  run R11, sign-off
+Registers on port paths, spread about the mean  0.116 ns                   run R11, sign-off port skew
+Largest insertion delay                         1.684 ns           2.7 ns  run R11, clock check
+Skew with the SRAM clock pins                   0.296 ns           0.6 ns  run R11, clock check
+SRAM clock pins ahead of their read registers   0.149 to 0.292 ns  0.4 ns  run R11, clock check
 =============================================== ================== ======= ==================================
 
 Every port budget counts from the mean clock arrival at the block's
 registers, not from the pin. The chip's tree must therefore treat the
 ``core_clk`` pin as a sink with the block's latency, and balance the chip
 registers that exchange data with the block against the mean arrival of
-1.664 ns at the slow corner and 0.740 ns at the fast corner (run R10). The
-clock check of run R10 reads the hand-off extraction, which gives the
-release 1.0 layout the same figures; the 1.730 and 0.368 ns of run R07 came
-from the flow's own final extraction. The block was timed with an
-sg13g2_buf_4 driving ``core_clk``, as on every input.
+1.649 ns at the slow corner and 0.733 ns at the fast corner (run R11). The
+clock check reads the flow's final extraction of the layout of run R11, and
+its tree includes the spare flops of section 10. The block was timed with
+an sg13g2_buf_4 driving ``core_clk``, as on every input.
 
 3.2 ring_clk
 ------------
@@ -180,8 +211,8 @@ near that edge. The chip need not balance it against ``core_clk``. Its port
 budgets count from its own mean arrival at the ring's registers. The
 configuration and status cross between the clocks by four-phase handshakes
 through two-flop synchronizers, and each crossing path is held to 9.7 ns.
-Its mean arrival at the ring's registers is 0.765 ns at the slow corner and
-0.352 ns at the fast corner (run R10, sign-off).
+Its mean arrival at the ring's registers is 0.707 ns at the slow corner and
+0.324 ns at the fast corner (run R11, sign-off).
 
 4. Resets and start-up
 ======================
@@ -228,7 +259,37 @@ and ignores the ring until the reset has been released in both domains. A
 transfer that is under way when the ring reset is asserted either completes
 with the whole word or leaves the core's configuration unchanged.
 
-4.3 Programming the ring
+4.3 Reset trees
+---------------
+
+Each reset reaches its flops through a buffer tree of its own, built by the
+flow to a fixed plan ahead of the clock tree and timing repair
+(specification, section 11.1). In the functional mode the release leaves the
+second flop of the synchronizer and enters the tree through a bypass
+multiplexer. In ``scan_mode`` the bypass selects the reset pin, which reaches
+it over a trunk of repeaters, so shift and capture use the same tree. The
+trees as built in run R11 are given in the following table, with delays at
+the slow corner on the flow's extraction of the routed layout.
+
+==================== ============================ ============================
+Item                 ``rst_n``                    ``ring_rst_n``
+==================== ============================ ============================
+Synchronizer         ``u_core_reset_sync``        ``u_ring.u_ring_reset_sync``
+Loads                2,442                        96
+Levels               7                            3
+Fanout per level     2, 2, 2, 2, 4, 8, 8          2, 8, 8
+Farthest load        1.301 ns (limit 2.5 ns)      0.632 ns (limit 1.0 ns)
+Pin trunk            4 repeaters, 1.011 ns        3 repeaters, 0.833 ns
+                     (limit 1.5 ns)               (limit 1.5 ns)
+==================== ============================ ============================
+
+The worst recovery check at the slow corner is met by +7.233 ns in the
+functional mode and by +6.909 ns in shift and capture, against the
+specification's +4.0 ns, and removal by +0.295 ns at the fast corner (run
+R11, timed on sign-off's extraction). The reset pins have no removal requirement in shift and
+capture.
+
+4.4 Programming the ring
 ------------------------
 
 The ring is a 48-bit shift register on ``ring_clk``, whose map is given in the
@@ -266,16 +327,16 @@ stage of a synchronizer. The chains are listed in the following table.
 ====== ========== =============== ================ ====================================== =====
 Chain  Clock      Input           Output           Flops                                  Count
 ====== ========== =============== ================ ====================================== =====
-0      core_clk   ``scan_in[0]``  ``scan_out[0]``  westmost stripe of core_clk flops      871
-1 to 5 core_clk   ``scan_in[i]``  ``scan_out[i]``  stripes 1 to 5, west to east           871
-6      core_clk   ``scan_in[6]``  ``scan_out[6]``  eastmost stripe, the remainder         868
-7      ring_clk   ``scan_in[7]``  ``scan_out[7]``  every ring_clk flop                    132
+0      core_clk   ``scan_in[0]``  ``scan_out[0]``  westmost stripe of core_clk flops      885
+1 to 5 core_clk   ``scan_in[i]``  ``scan_out[i]``  stripes 1 to 5, west to east           885
+6      core_clk   ``scan_in[6]``  ``scan_out[6]``  eastmost stripe, the remainder         884
+7      ring_clk   ``scan_in[7]``  ``scan_out[7]``  every ring_clk flop                    140
 ====== ========== =============== ================ ====================================== =====
 
-The counts are those of the layout of run R10. The stitching step printed
-them for release 1.0, and ECO 1 put its two new ``ring_clk`` flops into chain
-7 after ``u_ring.status_ack``. The modes are set by two pins, as the following
-table gives.
+The counts are those of the layout of run R11, as the project's shift check
+printed them. They include the spare flops of section 10, 84 on ``core_clk``
+spread over chains 0 to 6 by place and 8 on ``ring_clk`` in chain 7. The
+modes are set by two pins, as the following table gives.
 
 ============ ============= ============ ==============================================
 Mode         ``scan_mode`` ``scan_en``  Clocks
@@ -287,15 +348,16 @@ Capture      1             0            both at 25 MHz (40 ns)
 
 The chip must hold ``scan_mode`` and ``scan_en`` low in functional use. In
 ``scan_mode`` the reset synchronizers are bypassed and the reset pins drive
-the flops directly, so the tester must hold ``rst_n`` and ``ring_rst_n`` high
-while it shifts. Every clock gate is the kit's sg13g2_slgcp_1, whose test
-enable is driven by ``scan_en``, so every gated clock runs during shift. In both test modes every
-port has a budget of 16 ns against the 40 ns period. Run R10 met setup in
-shift and capture by +1.820 ns (a recovery check from ``rst_n`` through the
-core reset tree, held to the resets' bound of 9.7 ns) and hold by +0.119 ns,
-and the project's shift check moved 64 bits through each of the eight chains
-of its netlist.
-Outside shift, ``scan_out`` has no defined value.
+the reset trees of section 4.3, so the tester must hold ``rst_n`` and
+``ring_rst_n`` high while it shifts. Every clock gate is the kit's sg13g2_slgcp_1, whose test
+enable is driven by ``scan_en``, so every gated clock runs during shift.
+In both test modes every port has a budget of 16 ns against the 40 ns
+period. In run R11 the worst check of shift and capture is the recovery from
+``rst_n`` through its trunk, the bypass and the core reset tree, which meets
+the resets' bound of 9.7 ns by +6.909 ns at the slow corner. Hold is met by
++0.129 ns at the fast corner, and the project's shift check moved 64 bits
+through each of the eight chains of the final layout's netlist. Outside
+shift, ``scan_out`` has no defined value.
 
 6. Timing and power
 ===================
@@ -330,8 +392,11 @@ period with 0.3 ns of setup uncertainty. Those of the ring, and of
 change from the clock edge at the block's registers on, and an output changes
 no earlier than that edge. The resets have no budget but a bound of 9.7 ns
 from the pin. Every input was timed with an sg13g2_buf_4 driving it and every
-output with a load of 15 fF. At these budgets run R10 met setup by +1.143 ns
-at the slow corner and hold by +0.119 ns at the fast corner.
+output with a load of 15 fF. At these budgets run R11 met setup by
++1.116 ns at the slow corner, on an SRAM read path inside the block, and
+hold by +0.129 ns at the fast corner, on the input ``car_tdata[23]``. The
+worst output met its budget by +2.060 ns (``scan_out[5]``). The slack of
+each interface is given in section 6.2.
 
 6.2 Timing models
 -----------------
@@ -350,34 +415,35 @@ Setup and hold at the inputs and the outputs' slack against their budgets
 count from the block's reference register, whose clock arrival is given
 after the table. The gap is the widest difference of any port, model less
 block. It leaves out the clock path that the block shares with the reference
-register, which a model cannot carry. The figures come from the layout of
-run R10. The models of release 1.1 also carry a setup arc of ``rst_n``
-against ``ring_clk``, from the ring's new reset synchronizer; ``rst_n`` is
-asynchronous to both clocks, and the block holds its path to 9.7 ns.
+register, which a model cannot carry. The figures come from the layout and
+the hand-off views of run R11. From release 1.1 on, the models also carry a
+setup arc of ``rst_n`` against ``ring_clk``, from the ring's reset
+synchronizer of the status handshake. ``rst_n`` is asynchronous to both
+clocks, and the block holds its path to 9.7 ns.
 
 =============== ====== ===== ================= ================= ================= ================= =======
 Interface       Corner Ports Input setup       Input hold        Output setup      Output hold       Gap ns
 =============== ====== ===== ================= ================= ================= ================= =======
-Samples         slow   52    3.007 / 3.002     0.590 / 0.596     3.182 / 3.228     0.468 / 0.501     -0.007
-Samples         fast   52    4.548 / 4.545     0.217 / 0.221     4.310 / 4.348     0.133 / 0.163     -0.005
-FFT carriers    slow   123   1.893 / 1.888     0.538 / 0.543     2.745 / 2.861     1.060 / 1.165     -0.007
-FFT carriers    fast   123   3.550 / 3.546     0.166 / 0.170     3.858 / 3.880     0.338 / 0.352     -0.005
-Requests        slow   34    2.507 / 2.502     1.060 / 1.066     2.748 / 2.827     1.504 / 1.571     -0.006
-Requests        fast   34    4.391 / 4.387     0.356 / 0.360     4.190 / 4.212     0.492 / 0.506     -0.004
-Estimates       slow   227   1.764 / 1.759     0.644 / 0.650     2.969 / 3.049     0.377 / 0.444     -0.007
-Estimates       fast   227   4.073 / 4.069     0.203 / 0.207     4.266 / 4.289     0.134 / 0.148     -0.005
-P1 results      slow   41    -                 -                 3.181 / 3.227     0.510 / 0.544     -0.007
-P1 results      fast   41    -                 -                 4.001 / 4.039     0.157 / 0.188     -0.005
-Register ring   slow   4     20.049 / 20.047   0.923 / 0.926     21.655 / 21.706   1.477 / 1.521     -0.004
-Register ring   fast   4     22.284 / 22.282   0.314 / 0.316     22.958 / 22.990   0.492 / 0.520     -0.002
-Scan            slow   18    2.712 / 2.707     0.567 / 0.573     2.273 / 2.318     0.565 / 0.599     -0.007
-Scan            fast   18    3.883 / 3.879     0.180 / 0.182     3.620 / 3.658     0.172 / 0.202     -0.005
+Samples         slow   52    2.805 / 2.800     0.349 / 0.354     2.901 / 2.946     0.624 / 0.658     -0.007
+Samples         fast   52    4.471 / 4.468     0.138 / 0.142     4.212 / 4.245     0.187 / 0.212     -0.005
+FFT carriers    slow   123   1.894 / 1.889     0.504 / 0.509     2.822 / 2.941     1.012 / 1.119     -0.007
+FFT carriers    fast   123   3.567 / 3.563     0.125 / 0.129     3.862 / 3.884     0.340 / 0.354     -0.005
+Requests        slow   34    2.396 / 2.390     1.103 / 1.109     2.509 / 2.643     1.687 / 1.809     -0.006
+Requests        fast   34    4.338 / 4.334     0.355 / 0.359     4.083 / 4.105     0.576 / 0.589     -0.004
+Estimates       slow   227   1.672 / 1.667     0.625 / 0.631     2.846 / 2.922     0.405 / 0.469     -0.007
+Estimates       fast   227   4.065 / 4.061     0.199 / 0.203     4.226 / 4.248     0.130 / 0.144     -0.005
+P1 results      slow   41    -                 -                 3.214 / 3.259     0.611 / 0.644     -0.007
+P1 results      fast   41    -                 -                 4.025 / 4.067     0.183 / 0.218     -0.005
+Register ring   slow   4     20.209 / 20.207   0.949 / 0.950     22.221 / 22.282   1.066 / 1.122     -0.002
+Register ring   fast   4     22.385 / 22.384   0.312 / 0.313     23.146 / 23.169   0.357 / 0.377     -0.001
+Scan            slow   18    2.576 / 2.571     0.516 / 0.522     1.888 / 1.963     0.673 / 0.706     -0.007
+Scan            fast   18    3.803 / 3.799     0.146 / 0.151     3.559 / 3.580     0.211 / 0.246     -0.005
 =============== ====== ===== ================= ================= ================= ================= =======
 
-The reference register of ``core_clk`` sees the clock 1.581 ns (early) to
-1.747 ns (late) after the pin at the slow corner and 0.703 to 0.777 ns at the
-fast corner, and that of ``ring_clk`` 0.727 to 0.804 ns and 0.334 to
-0.370 ns. Every model lies within 3% or 25 ps of the block at every port.
+The reference register of ``core_clk`` sees the clock 1.566 ns (early) to
+1.731 ns (late) after the pin at the slow corner and 0.697 to 0.770 ns at the
+fast corner, and that of ``ring_clk`` 0.672 to 0.742 ns and 0.308 to
+0.340 ns. Every model lies within 3% or 25 ps of the block at every port.
 Both models are read by the static timer and by synthesis with 503 port bits
 each.
 
@@ -391,10 +457,10 @@ given in the following table.
 ============================ ================================= ============
 Figure                       Value                             Run
 ============================ ================================= ============
-Workload power               44.0 mW                           R10
-Leakage, typical corner      15.3 uW                           R10
-Leakage, slow corner         79.3 uW                           R10 model
-Leakage, fast corner         35.4 uW                           R10 model
+Workload power               44.8 mW                           R11
+Leakage, typical corner      15.7 uW                           R11
+Leakage, slow corner         80.5 uW                           R11 model
+Leakage, fast corner         36.3 uW                           R11 model
 ============================ ================================= ============
 
 Glitches are not counted in the workload power. The leakage of the slow and
@@ -407,7 +473,7 @@ report at each corner with the SRAMs included.
 The chip must add the following, which the block does not hold:
 
 - Metal fill. The block's GDS has filler cells in its rows and no metal fill
-  on any layer, and the kit's density rules were not run on it (run R10).
+  on any layer, and the kit's density rules were not run on it (run R11).
   The chip's fill must cover the outline and meet the kit's density rules on
   the merged layout.
 - The TopMetal2 grid over the straps of section 2, with TopVia2 at every
@@ -424,7 +490,7 @@ The chip must add the following, which the block does not hold:
 8. Not checked
 ==============
 
-The block's sign-off passed on run R10. The following were not checked by it,
+The block's sign-off passed on run R11. The following were not checked by it,
 and each is left to the chip or to a later run:
 
 - Crosstalk. Timing used extracted parasitics with 5% derates, and no
@@ -435,8 +501,8 @@ and each is left to the chip or to a later run:
 - Metal density. The density rules were not run, and the block holds no
   metal fill.
 - The kit's extra DRC rules. The main sign-off configuration leaves them
-  out, as at a release. They were run apart on the GDS of ECO 2 (run record
-  R10, section 5).
+  out, as at a release. They are run apart on the GDS of release 2.0 in
+  run R11, whose record gives the result.
 - Inside the SRAMs. DRC and LVS treat the kit's SRAMs as black boxes, whose
   pins and the spacing to their metal are checked.
 - Antenna effects across the block's edge. The block's antenna check sees
@@ -444,11 +510,12 @@ and each is left to the chip or to a later run:
   at the chip against the gates behind the pins.
 - SRAM timing corners. The kit gives the SRAMs' fast view at 1.32 V and
   -55 C only, while the standard cells' fast corner is at 1.32 V and -40 C.
-  The flow and the hand-off fast model pair the two. The fast-corner hold
-  margin of +0.119 ns (run R10) lies on the enable of the P1 detector's
-  sample line against the SRAM's hold requirement, so it rests on that view.
+  The flow and the hand-off fast model pair the two. The smallest hold
+  margin at an SRAM input, +0.142 ns at the fast corner on an address pin
+  of the P1 detector's product line (the flow's routed timing of run R11),
+  rests on that view.
 - Trunk spacing. The routing check held the trunk's double-width nets to the
-  ordinary spacing, not to their rule's double spacing (run R10).
+  ordinary spacing, not to their rule's double spacing (run R11).
 - Crossings in the timing models. The hand-off Liberty models leave out the
   9.7 ns bounds between ``core_clk`` and ``ring_clk`` (section 6.2).
 - Scan function. The testbench holds ``scan_mode`` and ``scan_en`` low. Scan
@@ -465,9 +532,10 @@ and a leakage of the other transmitter's channel. The leakage comes from the
 half sum and half difference of each pilot pair, which separate the two
 transmitters. The following table gives both for one path, relative to its
 amplitude, as the specification derives them (section 8.3) for the inside
-of a symbol without noise. The model test ``test_estimates_against_delay``
-measures 1K, 8K and 32K at N/256, N/64 and N/32 within 0.03 points of these
-figures.
+of a symbol without noise. The model's own estimates in 1K, 8K and 32K
+extended, at N/256, N/64 and N/32, lie within 0.02 points of these figures
+for both transmitters, and the model test ``test_estimates_against_delay``
+holds them to the bounds of the specification.
 
 ========= ========== ============ ======================
 Delay     Own error  Leakage      Own error, release 1.2
@@ -500,18 +568,69 @@ chip's base masks are ordered. TopVia1, TopMetal1, TopVia2 and TopMetal2 are
 not touched by such a fix, so the block's straps and pins, and the chip's
 grid and wires above the block, stay as they are.
 
-The spares stand in groups spread over the core, each within 200 um of the
-logic that it serves (specification, section 15). The hand-off list
-``psync_spares.tsv`` gives every spare's instance, cell, clock domain and
-place. Unused spare gates have every input tied low and drive nothing.
-Spare flops are on their domain's clock tree and on the scan chains, with D
-tied low and the reset held off, so they shift and capture like any other
-flop and the chain lengths of section 5 include them.
+The spares stand in 86 groups spread over the core, 84 among the core logic
+and 2 beside the register ring, so that every cell of logic has a group
+within 200 um (specification, section 15). In the layout of run R11 the
+farthest cell of logic is 178 um and the farthest ring register 168 um from
+a group (the project's spare check). The spares of release 2.0 are given in
+the following table.
+
+=========== ==================== ====== ====================================
+Kind        Cell                 Count  Note
+=========== ==================== ====== ====================================
+inv         sg13g2_inv_2         258    three in each group
+nand2       sg13g2_nand2_1       172    two in each group
+a22oi       sg13g2_a22oi_1       172    two in each group
+buf         sg13g2_buf_4         86     one in each group, as are the
+                                        eleven kinds below
+nor2        sg13g2_nor2_1        86
+a21oi       sg13g2_a21oi_1       86
+o21ai       sg13g2_o21ai_1       86
+xor2        sg13g2_xor2_1        86
+nand3       sg13g2_nand3_1       86
+nor3        sg13g2_nor3_1        86
+mux2        sg13g2_mux2_1        86
+and2        sg13g2_and2_1        86
+nor2b       sg13g2_nor2b_1       86
+nand4       sg13g2_nand4_1       86
+nor4        sg13g2_nor4_1        86
+core flop   sg13g2_sdfrbpq_1     84     one in each core group
+ring flop   sg13g2_sdfrbpq_1     8      four in each ring group
+=========== ==================== ====== ====================================
+
+The groups also hold 604 tie cells. The hand-off list ``psync_spares.tsv``
+gives every spare gate and flop with its instance, cell, clock domain and
+place. Unused spare gates have every input tied low, drive nothing and are
+marked ``dont_touch``. Spare flops are on their domain's clock tree and on
+the scan chains, with D tied low and the reset held off, so they shift and
+capture like any other flop and the chain lengths of section 5 include
+them.
 
 A metal-only fix is made by the block's own ECO stage (specification,
 section 15.6) and signed off by its own configuration, which holds the base
-layers, pins and outline and allows no cell change. The chip team then
-takes the new GDS, netlist, SPEF and timing models; the LEF abstract stays
-that of release 1.0. The stage was rehearsed on release 2.0's flow by fixing
-findings F13 and F14 on a layout built with both faults put back (run record
-R11).
+layers, pins and outline and allows no cell change. The chip then takes the
+new GDS, netlist, parasitics and timing models, and the pins and outline of
+the abstract stay as they are.
+
+The stage was rehearsed in run R11 by fixing findings F13 and F14 together
+on a scratch layout, built with the release flow from the RTL with both
+faults put back. The results are given in the following table.
+
+=============================== ==========================================
+Figure                          Rehearsal, run R11
+=============================== ==========================================
+Spares taken                    12: 2 ring flops, 7 gates and 3 buffers
+Cells added, removed, moved     0
+or resized
+Nets rerouted                   37
+Layers changed                  Metal2 to Metal5 and Via1 to Via4
+Sign-off                        pass, base layers, pins and clock tree
+                                unchanged
+Setup, func, slow corner        +1.394 ns
+Hold, fast corner               +0.121 ns
+=============================== ==========================================
+
+Two of the buffers tap the ``rst_n`` trunk and the ``scan_mode`` net for the
+new synchronizer of F13, and the third splits a load off a register of the
+P1 decoder for F14. The change log and the layout are given in run record
+R11.

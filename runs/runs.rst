@@ -25,6 +25,7 @@ R07   7cb2cd0    sign-off    +1.143     0          +0.119     0          0      
 R08   5d6327b    release     +1.143     0          +0.119     0          0        821,475        r08
 R09   66ea3ed    ECO 1       +1.143     0          +0.119     0          0        821,666        r09
 R10   873a1e5    ECO 2       +1.143     0          +0.119     0          0        821,698        r10
+R11   5d11089    release     +1.116     0          +0.129     0          0        850,313        r11
 ===== ========== =========== ========== ========== ========== ========== ======== ============== =========
 
 R01 and R02 give the synthesized cell area, R03 and R04 the placed area with
@@ -41,4 +42,6 @@ a clean checkout built with ``make signoff`` and judged with ``--release``,
 on the same layout as R07. R09 is ECO 1 (finding F13) patched onto R08's
 layout, judged by its own configuration, and release 1.1. R10 is ECO 2
 (finding F14) patched onto R09's layout, judged the same way, and release
-1.2.
+1.2. R11 is release 2.0: the RTL with F13 to F16 fixed, laid out again with
+planned reset trees and spare cells, and the metal-only rehearsal on a
+scratch base.
