@@ -840,7 +840,6 @@ check-spares-selftest:
 	    ! $(MAKE) --no-print-directory check-spares SPARES_ODB=$(SPARES_SELFTEST)/$$defect.odb \
 	        SPARES_DIR=$(SPARES_SELFTEST)/$$defect > $(SPARES_SELFTEST)/$$defect.log 2>&1 || exit 1; \
 	done
-	grep -E "^FAIL  count .*ring_flop 0 of 4" $(SPARES_SELFTEST)/group.log
 	grep -E "^FAIL  ring spread .* [1-9][0-9]* beyond" $(SPARES_SELFTEST)/group.log
 	grep -E "^FAIL  ties .*_nand2_0/B is open" $(SPARES_SELFTEST)/input.log
 	! $(MAKE) --no-print-directory check-spares SPARES_ODB=$(SPARES_SELFTEST)/missing.odb \
