@@ -217,7 +217,30 @@ The clock tree and congestion pictures beside this record (``clock.png``,
 8. Release run
 ==============
 
-To be completed from the clean checkout's run.
+A clean clone of commit 5d11089, with ``build/`` linked to an empty folder,
+was built with ``make -j2 signoff`` (8 threads, 70 minutes), which builds the
+main layout and the rehearsal side by side and then signs both off. Both
+final DEFs were byte-equal to those of sections 1 to 7 (sha256 5058e064 for
+the block, d1222cca for the rehearsal), and the run gave the following.
+
+.. code-block:: text
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS psync: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS psync-metal: 31 passed; not applicable: rebuilt, levels, faults
+    SCAN FLUSH PASS
+    XPROP PASS: 16 control outputs known
+    RESET TREE PASS
+    SPARES PASS
+    ABSTRACT PASS
+    VIEWS PASS  models within 3.0 % or 0.025 ns of the block at every port
+    check_floorplan: all PASS
+
+The clock check and the rehearsal's scan flush and clock check passed as
+well. The bench took 34.5 s in this run, which shared the machine with the
+second sign-off, the release rebuild below and the extra DRC run.
+
+@@RELEASE@@
 
 9. Not checked
 ==============

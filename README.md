@@ -9,153 +9,134 @@ interpolated estimates, four carriers per clock.
 
 ![Routed layout](runs/routed.png)
 
-**Status: release 1.2, SIGNOFF PASS** in run R10: ECO 2 (finding F14, a P2
-symbol's first beat taken in the cycle after a decode result and dropped)
-patched onto the release 1.1 layout and judged by its own configuration,
-`signoff/psync_eco2.toml`, with `--release` from a clean checkout. Releases
-1.0 (run R08) and 1.1 (run R09) still build and pass unchanged. See
-[Release 1.2](#release-12).
+**Status: release 2.0, SIGNOFF PASS** in run R11 (5d11089): the
+base-layer revision for the chip's next tape-out, with findings F13 and F14
+in the RTL, the arithmetic findings F15 and F16 fixed, planned reset trees,
+spare cells and a rehearsed metal-only ECO stage, built with `make signoff`
+and judged with `--release` from a clean checkout. Releases 1.0 to 1.2 still
+build and pass from their own commits ([Earlier releases](#earlier-releases)).
 
 ## Targets and results
 
 The table gives each target of the specification against its measured
-result in run R10, the ECO 2 layout of release 1.2; where the ECOs left a
-figure as release 1.0's run R08 had it, both runs are named. `runs/` has the
-records of every run. Timing is at the slow corner (1.08 V, 125 C) with 5%
-derates, hold at every corner, all from the sign-off command's own
-extraction.
+result in run R11, the layout of release 2.0. `runs/` has the records of
+every run. Timing is at the slow corner (1.08 V, 125 C) with 5% derates,
+hold at every corner, all from the sign-off command's own extraction.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| `core_clk` setup, func | 103 MHz (9.708 ns), 0.3 ns uncertainty | +1.143 ns | R08, R10 |
-| Hold, every mode and corner | 50 ps uncertainty | +0.119 ns (fast corner, SRAM enable) | R08, R10 |
-| Scan shift and capture | 25 MHz on both clocks | +1.820 ns setup, the recovery of the core reset tree (R08: +1.832 ns), +0.119 ns hold | R09, R10 |
-| Port budgets | limits file, by interface | met (sign-off `sdc`, `constrained`, port skew 0.064 ns) | R10 |
-| Clock insertion delay | at most 2.7 ns | 1.785 ns on the hand-off extraction (sign-off mean 1.664 ns) | R10, `make eco2-checks` |
-| Clock skew | at most 0.6 ns | 0.197 ns (sign-off); 0.375 ns with the SRAM pins' intended lead | R10, `make eco2-checks` |
-| Request to first estimate beat | at most 10 cycles | 10 cycles | bench `workload`, R10 |
-| 32K P2 symbol | 6,961 cycles | 6,961 cycles | bench `workload`, R10 |
-| P1 decode (recorded) | about 9,500 cycles at 16 lanes | 8,819 cycles | bench `workload`, R10 |
-| Die area | at most 5,542,100 um2 | 5,542,070 um2 (2,627.52 x 2,109.24 um) | R08, R10 |
-| Aspect | about 1.25:1, wider than tall | 1.250:1 | R08 |
-| Starting utilization | 46% | 46.7% at placement | R08, `make check-floorplan` |
-| Pin sides, clock corner | by interface; `core_clk` southwest | as specified | `make check-floorplan`, R08 |
-| Signal layers | Metal1 to Metal5; TopMetal2 left free | as specified | R08 |
-| Static IR drop | at most 3% per rail | 0.212% | R10 |
-| DRC and LVS | clean | 0 markers; LVS clean | R10 |
-| Cell count | about 31,000 planned; at 16 offset lanes, the lowest setting, 40,472 logic cells (specification, section 12) | 40,665 logic cells in the release layout, 7 more after ECO 1 and 4 more after ECO 2 | R08, R09, R10 |
+| Target | Specification | Measured in R11 |
+|---|---|---|
+| `core_clk` setup, func | 103 MHz (9.708 ns), 0.3 ns uncertainty; release target at least +1.0 ns | +1.116 ns |
+| Hold, every mode and corner | 50 ps uncertainty; at least +0.10 ns on every SRAM input at the fast corner | +0.129 ns (fast corner, `car_tdata[23]`); every SRAM input at least that |
+| Scan shift and capture | 25 MHz on both clocks | +6.909 ns, the recovery of the core reset tree from `rst_n`; hold as above |
+| Recovery of the resets | at least +4.0 ns at the slow corner in every mode | +7.233 ns func, +6.910 ns shift and capture (record-paths) |
+| Reset trees | depth and delay as planned (specification, section 11.1) | core 7 levels, 1.301 ns; ring 3 levels, 0.632 ns (`make check-reset-tree`) |
+| Port budgets | limits file, by interface | met (sign-off `sdc`, `constrained`, port skew 0.116 ns) |
+| Clock insertion delay | at most 2.7 ns | 1.684 ns (`make check-clock`; sign-off mean 1.649 ns) |
+| Clock skew | at most 0.6 ns | 0.296 ns (`make check-clock`); 0.200 ns (sign-off) |
+| Request to first estimate beat | at most 10 cycles | 10 cycles (bench `workload`) |
+| 32K P2 symbol | 6,961 cycles | 6,961 cycles (bench `workload`) |
+| P1 decode (recorded) | about 9,500 cycles at 16 lanes | 8,819 cycles (bench `workload`) |
+| Channel estimate error, one path at N/64 | specification, section 8.3: at most 6.7% own, 14.6% leakage | 6.34% and 14.28% rms (model test) |
+| Die area | at most 5,542,100 um2 | 5,542,070 um2 (2,627.52 x 2,109.24 um), release 1.0's outline |
+| Pins and abstract | release 1.0's | same places and layers; antenna areas of 233 pins differ (`release/psync_lef_differences.tsv`) |
+| Starting utilization | 46% | 46.7% at placement (`make check-floorplan`) |
+| Signal layers | Metal1 to Metal5; TopMetal2 left free | as specified |
+| Static IR drop | at most 3% per rail | 0.184% |
+| DRC and LVS | clean | 0 markers; LVS clean |
+| Cells | about 31,000 planned; 40,472 logic cells at 16 offset lanes, the lowest setting (specification, section 12) | 40,526 logic cells as sign-off counts them in the synthesis netlist; 54,179 placed cells as sign-off counts them; 2,330 spare cells in the layout (1,634 gates, 92 flops, 604 ties) |
+| Bench time | under 30 s for the twelve runs on an idle machine | 24.6 s in the sign-off run of R11, on a shared machine |
 
-The RTL was frozen at commit 8d7da38 (specification, section 13.3) and changed
-twice before release 1.0, for review findings R14 and R15 (commit 0219bde)
-and for finding F5 (commit 6d7f5f2). ECO 1 and ECO 2 change it again, each
-as a patch in `eco/`. The outline is unchanged.
+## Release 2.0
 
-## Release 1.2
+Release 2.0 is commit 5d11089 (run record R11). A clean checkout of it
+was built with `make signoff`, which gave SIGNOFF PASS for the block
+(`psync`, 32 checks) and for the metal-only rehearsal
+(`psync-metal`), with every project check passing, and was judged with
+`signoff run signoff/psync.toml --release`: SIGNOFF PASS with nothing open.
+The kit's extra DRC rules ran clean on the same GDS in a separate run.
 
-Release 1.2 is commit 873a1e5, ECO 2 on the release 1.1 layout. A clean
-checkout of it was built with `make signoff`, which gave SIGNOFF PASS for
-release 1.0, ECO 1 and ECO 2, and judged with `signoff run
-signoff/psync_eco2.toml --release` (run record R10). The kit's extra DRC
-rules ran clean on the ECO's GDS in a separate run. Later commits change
-documents, run records and a configuration comment only.
+What changed against release 1.2:
 
-Between symbols, the P2 front end could raise `car_tready` in the cycle
-after a decode result, before it showed the result as held, and take the
-first beat of a P2 symbol while the pair store was still READY. The symbol
-was dropped and every later symbol of the frame took the wrong l (design
-review finding F14). The decoder now shows the spectrum buffer free only
-from the cycle after its result, once the front end holds it
-(specification, section 5.5), so the first beat after a decode waits for an
-EMPTY store as interface section 4.2 requires. A search of the RTL for the
-same class of fault found no other (design review, section 4). The
-released RTL, scripts and stages are unchanged: `eco/` holds the RTL and
-testbench patches that make applies on top of ECO 1's, and the ECO is a
-scripted stage on the ECO 1 database (`make eco2-layout`). It added 5
-cells, removed the 1 that it replaced and moved none, and every margin of
-release 1.1 stands (run record R10).
+- RTL. Findings F13 and F14, fixed in releases 1.1 and 1.2 by ECOs, are now
+  in the RTL and the testbench (specification, section 13.3). Finding F15:
+  pair m is now placed on carrier 6m + 2, next to the point that it
+  measures, which cuts the estimate's error at a delay spread of N/64 from
+  15.0% to 6.3% rms (specification, sections 8.1 and 8.3). Finding F16: a
+  P1 detection with a zero correlation vector no longer moves the frequency
+  word (specification, section 4.6). Both arithmetic findings change the
+  estimates and the frequency loop against release 1.2; the integration
+  notes, section 9, give the estimator's error against delay spread.
+- Reset trees. Both reset trees are built to a plan before the clock tree
+  (specification, section 11.1), and the flow times setup, hold, recovery
+  and removal in every mode after placement, the clock tree and routing.
+  Recovery rose from +2.053 ns (func) and +1.823 ns (shift and capture) to
+  +7.233 ns and +6.910 ns, with the core tree 7 levels deep.
+- Spare cells. 86 groups of spare gates and flops lie within 200 um
+  of every cell of logic (specification, section 15), listed in
+  `release/psync_spares.tsv`.
+- Metal-only ECO stage. `make eco-metal` makes a fix with spare cells and
+  new wires in Metal1 to Metal5 alone. It was rehearsed by fixing F13 and
+  F14 together on a scratch layout built with both faults: 12 spares used, 37 nets rerouted, no cell added, removed, moved or resized, and SIGNOFF PASS of its own configuration
+  (run record R11, section 6).
 
-The chip team takes the following from `make eco2-handoff`, in
-`build/eco2/handoff/`:
+The chip team takes the following from `make handoff`, in `build/handoff/`:
 
-| View | Release 1.2 |
+| View | Release 2.0 |
 |---|---|
-| GDS | `psync.gds`, new |
-| Netlist | `psync.v`, new |
-| SPEF | `psync.spef`, new |
-| Liberty, slow and fast | `psync_slow.lib`, `psync_fast.lib`, new; copies in `release/eco2/`, within 0.1 ps of release 1.1's |
+| GDS, netlist, SPEF | `psync.gds`, `psync.v`, `psync.spef`, new base and metal layers |
+| Liberty, slow and fast | `psync_slow.lib`, `psync_fast.lib`, new; copies in `release/` |
 | SDC of each mode | `psync_func.sdc`, `psync_shift.sdc`, `psync_capture.sdc`, unchanged constraints |
-| LEF | unchanged, equal to release 1.0's `release/psync.lef` |
-
-The floorplan of the chip needs no change. The FFT engine sees one more
-cycle before the first beat after a decode result is taken.
-
-## Release 1.1
-
-Release 1.1 is commit 66ea3ed, ECO 1 on the release 1.0 layout. A clean
-checkout of it was built with `make signoff`, which gave SIGNOFF PASS for
-release 1.0 and for the ECO, and judged with `signoff run
-signoff/psync_eco1.toml --release` (run record R09). The kit's extra DRC
-rules ran clean on the ECO's GDS in a separate run. The commits after it up
-to 43ba193 change documents and run records only; ECO 2 follows.
-
-A core reset during a status
-transfer could leave the ring's stale acknowledge to answer the core's next
-request, so `core_reset` was lost and the core ran on its reset
-configuration (design review finding F13). The ring's side of the status
-handshake is now also cleared by `rst_n`, through a `ring_clk` reset
-synchronizer, for any ratio of the two clocks (specification, section 9;
-interface, section 4.6). The released RTL, scripts and stages are unchanged:
-`eco/` holds the RTL and testbench patches that make applies to a copy, and
-the ECO is a scripted stage on the release database (`make eco1-layout`).
-It added 7 cells and moved or removed none, and every margin of release 1.0
-stands (run record R09).
-
-The chip team takes the following from `make eco1-handoff`, in
-`build/eco1/handoff/`:
-
-| View | Release 1.1 |
-|---|---|
-| GDS | `psync.gds`, new |
-| Netlist | `psync.v`, new |
-| SPEF | `psync.spef`, new |
-| Liberty, slow and fast | `psync_slow.lib`, `psync_fast.lib`, new; copies in `release/eco1/` |
-| SDC of each mode | `psync_func.sdc`, `psync_shift.sdc`, `psync_capture.sdc`, unchanged constraints |
-| LEF | unchanged, equal to release 1.0's `release/psync.lef` |
-
-The models gain a setup arc of `rst_n` against `ring_clk`, from the new
-synchronizer. The floorplan of the chip needs no change.
-
-
-## Release 1.0
-
-Release 1.0 is commit 5d6327b. A clean checkout of it was built with `make
-signoff` and judged with `signoff run signoff/psync.toml --release`, which
-gave **SIGNOFF PASS** with 32 checks passed and nothing open (run record
-R08). The kit's extra DRC rules ran clean on the same GDS in a separate run.
-Later commits change documents, run records, a configuration comment and
-the header line of the committed timing models only.
-
-Closed in this release: the ECO stage on the detailed routes, with the
-flow's timing within 16 ps of sign-off's; every SRAM input at least
-+0.119 ns of hold at the fast corner; the SRAM read data held to 0.064 pF;
-the ring chain's reset values; buffers at the pins; the hand-off views and
-their read-back; the review faults planted in every sign-off run.
+| LEF | `psync.lef` in `release/`: outline, pins, pin layers and obstructions equal to release 1.0's; only the antenna gate and diffusion areas of 233 pins differ, as listed in the integration notes, section 1.2 |
+| Spare list | `psync_spares.tsv`, new; copy in `release/` |
 
 Open: no sign-off item. What this block's sign-off does not check
 (crosstalk, electromigration, dynamic IR drop, metal density, the inside of
 the SRAMs, antennas across the block's edge, the trunk's double spacing) is
-listed for the chip in the integration notes, section 8. The worst-path
-excerpt of the run records is timed by the layout tool and reads 15 ps less
-slack than sign-off on the SRAM read paths.
+listed for the chip in the integration notes, section 8. The bench time is
+not known on an idle machine: the twelve runs took 24.6 s and 34.5 s in the
+two sign-off runs of R11, both on a shared machine. The testbench's listed
+gaps are in the verification notes, and the layout tool's timer reads SRAM
+read paths 15 ps below sign-off.
+
+## Earlier releases
+
+Releases 1.0 (commit 5d6327b, run R08), 1.1 (commit 66ea3ed, ECO 1 for
+finding F13, run R09) and 1.2 (commit 873a1e5, ECO 2 for finding F14, run
+R10) are rebuilt from their own commits with `make rebuild-v1.0`,
+`rebuild-v1.1` or `rebuild-v1.2`. The target clones the release commit into
+`build/releases/<release>/` and runs that commit's own targets there, with
+its own RTL, scripts, constraints and sign-off configuration. The layout is
+built with 8 threads, as in the release runs, because the router's result
+depends on the thread count, and every final DEF is compared with the hash
+that its release run gave. The release's own sign-off target then runs with
+4 threads (`RELEASE_SIGNOFF_THREADS`). A clone that is already at the right
+commit is reused, so remove its folder for a clean build.
+
+| Target | Layouts built and compared | Sign-off |
+|---|---|---|
+| `make rebuild-v1.0` | release 1.0 (`make final`) | `make signoff`: `psync` and the project's checks |
+| `make rebuild-v1.1` | releases 1.0 and 1.1 (`make eco1-layout`) | `make eco1-signoff`: `psync-eco1` and its checks |
+| `make rebuild-v1.2` | releases 1.0, 1.1 and 1.2 (`make eco2-layout`) | `make eco2-signoff`: `psync-eco2` and its checks |
+
+In a development run from this repository's head, `make rebuild-v1.2`
+took 71 minutes: its three final DEFs were equal to those of the release
+runs, and sign-off gave `SIGNOFF PASS psync-eco2: 32 passed; not
+applicable: lock, levels`, with every check of the project passing. The
+same target was run again in the clean checkout of release 2.0 (run record
+R11, section 8). Sign-off's lock check looks for the locked limits beside the
+project's root, so in a folder under `build/` it finds none and reports
+itself as not applicable; the limits file of each release commit is equal
+to the locked one.
 
 ## Hand-off
 
 Hand-off views of the final layout (`make handoff`) are the GDS, a LEF
 abstract, Liberty models at the slow and fast corners, the routed netlist,
-the SDC of each mode and the SPEF. The LEF and both models are kept in
-`release/`, and every sign-off run holds them to a fresh build. The
-[integration notes](doc/integration.rst) give the outline, pins, supply,
-clocks, resets, scan, port budgets and what the chip must add.
+the SDC of each mode, the SPEF and the spare list. The LEF, both models and
+the spare list are kept in `release/`, and every sign-off run holds them to
+a fresh build. The [integration notes](doc/integration.rst) give the
+outline, pins, supply, clocks, resets, scan, port budgets, spare cells and
+what the chip must add.
 
 ## Building
 
@@ -163,16 +144,16 @@ The test command is `.ci/run`, which runs `make ci`. The main targets are:
 
 | Target | What it does |
 |---|---|
-| `make ci` | sign-off of the RTL, testbench, coverage and mutants, and of the patched sources and testbench of ECO 1 and ECO 2; the flow through placement with its constraint, macro, supply and floorplan checks; equivalence of the placed netlist; `signoff run --early` on the placed DEF |
-| `make place` | synthesis, floorplan and placement (`build/flow/def/3_place.def`) |
-| `make final` | clock tree, routing, the ECO stage on the detailed routes (`make eco`), fill and GDS (`build/flow/gds/psync.gds`) |
-| `make handoff` | hand-off views of the final layout in `build/handoff/`: GDS, LEF, netlist, SDC of each mode, Liberty at the slow and fast corners, SPEF |
-| `make release-views` | copies the LEF and both Liberty models into `release/` |
-| `make signoff` | everything from a clean checkout to GDS and the hand-off views, then `signoff run signoff/psync.toml` and the project's own checks; then the same for ECO 1 (`make eco1-signoff`) and ECO 2 (`make eco2-signoff`) |
-| `make eco1-layout`, `eco1-handoff`, `eco1-checks` | ECO 1: patched sources and their synthesis, the patch of the release layout and its GDS; its hand-off views; the project's checks on it |
-| `make eco2-layout`, `eco2-handoff`, `eco2-checks` | the same for ECO 2, on the ECO 1 layout |
+| `make ci` | the model's tests; sign-off of the RTL, testbench, coverage and mutants; the flow through placement with its constraint, macro, supply, floorplan and per-mode timing checks; equivalence of the placed netlist; `signoff run --early` on the placed DEF |
+| `make place` | synthesis, floorplan, spare cells, reset trees and placement (`build/flow/def/3_place.def`) |
+| `make final` | clock tree, routing, the repair stage on the detailed routes (`make eco`), fill and GDS (`build/flow/gds/psync.gds`); every mode is timed after placement, the clock tree and routing |
+| `make handoff` | hand-off views of the final layout in `build/handoff/` |
+| `make release-views` | copies the LEF, both Liberty models and the spare list into `release/` |
+| `make eco-metal` | the metal-only rehearsal: scratch base with the F13 and F14 faults (`build/metal/base`), fixed on spare cells in metal alone (`build/metal/gds/psync.gds`) |
+| `make signoff` | everything from a clean checkout to GDS, the hand-off views and the rehearsal, then `signoff run` of `signoff/psync.toml` and `signoff/psync_metal.toml` side by side and the project's own checks on both layouts |
+| `make rebuild-v1.0`, `rebuild-v1.1`, `rebuild-v1.2` | an earlier release from its own commit, in `build/releases/` |
 | `make timing`, `make record-paths` | setup and hold of every stage at both corners; the worst setup, hold, recovery and removal paths of a sign-off run |
-| `make check-floorplan`, `check-flow`, `check-scan`, `check-xprop`, `check-clock`, `check-views` | the project's own checks, each with a `-selftest` target that shows it failing on a bad input |
+| `make check-floorplan`, `check-flow`, `check-scan`, `check-xprop`, `check-clock`, `check-views`, `check-reset-tree`, `check-spares` | the project's own checks, each with a `-selftest` target that shows it failing on a bad input |
 
 `build/` holds every result and is never committed.
 
@@ -195,8 +176,8 @@ NumPy for the model.
 | `flow/` | flow settings and hooks: floorplan, pins, power grid, scan, clock tree, routing |
 | `scripts/` | the project's own checks and layout helpers |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `release/` | the hand-off LEF and Liberty models, rebuilt and compared in every sign-off run |
+| `release/` | the hand-off LEF, Liberty models and spare list, rebuilt and compared in every sign-off run |
 | `tests/faults/` | the faults that every sign-off run plants |
-| `eco/` | ECO 1 and ECO 2: RTL and testbench patches, their make stages and design files |
+| `eco/` | the metal-only ECO stage and its rehearsal |
 | `runs/` | run table, run records, pictures and report excerpts |
 | `tools/` | everything that names the team's tools |
