@@ -102,6 +102,10 @@ Run                                 Time
 Total                               29.1 s
 =================================== ========
 
+In run R11 the same check took 27.1 s with only one DRC job on the machine,
+and 24.6 s and 34.5 s in the two sign-off runs, which shared it with layout
+and sign-off runs.
+
 2. Directed tests
 =================
 

@@ -125,15 +125,16 @@ Power, workload                     43.98 mW                 44.79 mW
 Static IR drop                      0.212%                   0.184%
 Coverage, lines and branches        99.73%, 98.78%           99.74%, 98.79%
 Mutants, all and control            96.7%, 95%               96.7%, 95%
-Bench, twelve runs                  32.3 s (rebuild, shared  24.6 s (sign-off run,
-                                    machine)                 shared machine)
+Bench, twelve runs                  32.3 s (rebuild, shared  27.1 s (one DRC job
+                                    machine)                 beside it)
 =================================== ======================== ========================
 
 Recovery and removal are the layout tool's on sign-off's extraction (section
 5); sign-off gives the shift and capture figure as its setup slack of those
-modes. The bench time was measured while a second sign-off run and two
-layout flows shared the machine, so the idle figure is not known from this
-run; the testbench's own measurement at a load of 13 to 16 was 29.1 s.
+modes. The bench time was measured by ``signoff run signoff/psync.toml
+--only bench`` after the release run, with only the extra DRC run of
+section 8 (one core) beside it; the sign-off runs gave 24.6 s and 34.5 s on
+a machine shared with layout and sign-off runs.
 
 5. Worst paths
 ==============
@@ -240,7 +241,40 @@ The clock check and the rehearsal's scan flush and clock check passed as
 well. The bench took 34.5 s in this run, which shared the machine with the
 second sign-off, the release rebuild below and the extra DRC run.
 
-@@RELEASE@@
+Then ``signoff run signoff/psync.toml --release`` on the same checkout (40
+minutes) gave:
+
+.. code-block:: text
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS psync: 32 passed; not applicable: frozen, levels
+
+with nothing open. Beside it, ``make rebuild-v1.2`` in the same checkout
+rebuilt releases 1.0, 1.1 and 1.2 from their own commits (101 minutes on the
+shared machine):
+
+.. code-block:: text
+
+    EQUAL  build/releases/v1.2/build/flow/def/6_final.def  1db6d24ccf0280724d291ab5ceae73cc933e6adcb3220d4164401263209b1586
+    EQUAL  build/releases/v1.2/build/eco1/flow/results/ihp-sg13g2/psync/base/6_final.def  989b26a391e59563c8dd39b9fc6f348b51b5875ab222f925cda93341fa649e0b
+    EQUAL  build/releases/v1.2/build/eco2/flow/results/ihp-sg13g2/psync/base/6_final.def  6794be65876b586f404216b5abf5f92652b844ef83d70b1213997334a61fe989
+    SIGNOFF PASS psync-eco2: 32 passed; not applicable: lock, levels
+
+and release 1.2's own checks passed. The lock check is not applicable in a
+folder under ``build/``, where the locked limits are not found; the limits
+file of each release commit equals the locked one.
+
+The kit's extra DRC rules were run apart on the release GDS (a copy of the
+configuration with ``extra_rules = true``, not committed, ``--only drc -j
+4``), started beside the release run. When this record was written, five
+of its six rule sets had finished with no marker (1,197 to 4,866 s each) and
+the sixth was still running, so the extra rules are not yet shown clean on
+the 2.0 GDS.
+
+The continuous integration (``.ci/run`` with an empty HOME) passed on a
+clean clone of commit c3e301c, which changes only a check's selftest and
+documents against the release commit, in 13 minutes 36 seconds on the
+shared machine.
 
 9. Not checked
 ==============

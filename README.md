@@ -44,7 +44,7 @@ hold at every corner, all from the sign-off command's own extraction.
 | Static IR drop | at most 3% per rail | 0.184% |
 | DRC and LVS | clean | 0 markers; LVS clean |
 | Cells | about 31,000 planned; 40,472 logic cells at 16 offset lanes, the lowest setting (specification, section 12) | 40,526 logic cells as sign-off counts them in the synthesis netlist; 54,179 placed cells as sign-off counts them; 2,330 spare cells in the layout (1,634 gates, 92 flops, 604 ties) |
-| Bench time | under 30 s for the twelve runs on an idle machine | 24.6 s in the sign-off run of R11, on a shared machine |
+| Bench time | under 30 s for the twelve runs on an idle machine | 27.1 s with one DRC job beside it (R11) |
 
 ## Release 2.0
 
@@ -53,7 +53,8 @@ was built with `make signoff`, which gave SIGNOFF PASS for the block
 (`psync`, 32 checks) and for the metal-only rehearsal
 (`psync-metal`), with every project check passing, and was judged with
 `signoff run signoff/psync.toml --release`: SIGNOFF PASS with nothing open.
-The kit's extra DRC rules ran clean on the same GDS in a separate run.
+The kit's extra DRC rules were run on the same GDS in a separate run, whose
+state is given in the run record, section 8.
 
 What changed against release 1.2:
 
@@ -92,9 +93,10 @@ The chip team takes the following from `make handoff`, in `build/handoff/`:
 Open: no sign-off item. What this block's sign-off does not check
 (crosstalk, electromigration, dynamic IR drop, metal density, the inside of
 the SRAMs, antennas across the block's edge, the trunk's double spacing) is
-listed for the chip in the integration notes, section 8. The bench time is
-not known on an idle machine: the twelve runs took 24.6 s and 34.5 s in the
-two sign-off runs of R11, both on a shared machine. The testbench's listed
+listed for the chip in the integration notes, section 8. The twelve bench
+runs took 27.1 s with one other job on the machine (run R11, section 4),
+and 24.6 s and 34.5 s in the two sign-off runs, which shared it with
+layout and sign-off runs. The testbench's listed
 gaps are in the verification notes, and the layout tool's timer reads SRAM
 read paths 15 ps below sign-off.
 
@@ -122,7 +124,8 @@ In a development run from this repository's head, `make rebuild-v1.2`
 took 71 minutes: its three final DEFs were equal to those of the release
 runs, and sign-off gave `SIGNOFF PASS psync-eco2: 32 passed; not
 applicable: lock, levels`, with every check of the project passing. The
-same target was run again in the clean checkout of release 2.0 (run record
+same target run again in the clean checkout of release 2.0 took 101
+minutes beside the release run, with the same DEFs and verdict (run record
 R11, section 8). Sign-off's lock check looks for the locked limits beside the
 project's root, so in a folder under `build/` it finds none and reports
 itself as not applicable; the limits file of each release commit is equal
