@@ -501,8 +501,8 @@ and each is left to the chip or to a later run:
 - Metal density. The density rules were not run, and the block holds no
   metal fill.
 - The kit's extra DRC rules. The main sign-off configuration leaves them
-  out, as at a release. They are run apart on the GDS of release 2.0 in
-  run R11, whose record gives the result.
+  out, as at a release. They ran clean apart on the GDS of release 2.0
+  (run record R11, section 8).
 - Inside the SRAMs. DRC and LVS treat the kit's SRAMs as black boxes, whose
   pins and the spacing to their metal are checked.
 - Antenna effects across the block's edge. The block's antenna check sees

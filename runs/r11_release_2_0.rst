@@ -266,10 +266,13 @@ file of each release commit equals the locked one.
 
 The kit's extra DRC rules were run apart on the release GDS (a copy of the
 configuration with ``extra_rules = true``, not committed, ``--only drc -j
-4``), started beside the release run. When this record was written, five
-of its six rule sets had finished with no marker (1,197 to 4,866 s each) and
-the sixth was still running, so the extra rules are not yet shown clean on
-the 2.0 GDS.
+4``), beside the release run, and passed in 111 minutes:
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 6661 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
 
 The continuous integration (``.ci/run`` with an empty HOME) passed on a
 clean clone of commit c3e301c, which changes only a check's selftest and

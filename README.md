@@ -53,8 +53,7 @@ was built with `make signoff`, which gave SIGNOFF PASS for the block
 (`psync`, 32 checks) and for the metal-only rehearsal
 (`psync-metal`), with every project check passing, and was judged with
 `signoff run signoff/psync.toml --release`: SIGNOFF PASS with nothing open.
-The kit's extra DRC rules were run on the same GDS in a separate run, whose
-state is given in the run record, section 8.
+The kit's extra DRC rules ran clean on the same GDS in a separate run.
 
 What changed against release 1.2:
 
