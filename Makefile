@@ -387,8 +387,11 @@ PROJECT_CHECKS ?= check-floorplan check-scan check-xprop check-clock
 # Every stage to GDS with the hand-off views, and the metal-only rehearsal
 # on its scratch base, then both sign-off runs side by side and the
 # project's checks of each. The checks run even where sign-off fails, and the
-# target fails if any part does.
+# target fails if any part does. The metal run's log and status lie beside its
+# folder, which nothing else makes before the run starts, so the recipe makes
+# it first and a status file that is missing counts as a failure.
 signoff: $(GDS)/psync.gds handoff eco-metal
+	mkdir -p $(dir $(METAL_OUT)) && rm -f $(METAL_OUT).status && \
 	{ $(METAL_SIGNOFF_CMD); echo $$? > $(METAL_OUT).status; } > $(METAL_OUT).log 2>&1 & \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT); verdict=$$?; \
 	wait; cat $(METAL_OUT).log; metal=$$(cat $(METAL_OUT).status); \
