@@ -90,6 +90,7 @@ module psync #(
   psync_derot u_derot (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .smp_in_valid  (smp_in_valid),
     .smp_in_ready  (smp_in_ready),
     .smp_in_data   (smp_in_data),
@@ -172,6 +173,7 @@ module psync #(
   psync_p2fe u_p2fe (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .car_tvalid    (car_tvalid),
     .car_tready    (car_tready),
     .car_tdata     (car_tdata),
@@ -222,6 +224,7 @@ module psync #(
   psync_pairs u_pairs (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .cfg_timeout (cfg_timeout),
     .fill_start  (fill_start),
     .fill_done   (fill_done),
@@ -254,6 +257,7 @@ module psync #(
   psync_interp u_interp (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .req_valid    (req_valid),
     .req_ready    (req_ready),
     .req_data     (req_data),

@@ -9,6 +9,7 @@ module psync_derot
 (
   input  wire logic        clk,
   input  wire logic        rst_n,
+  input  wire logic        scan_en,
 
   input  wire logic        smp_in_valid,
   output logic             smp_in_ready,

@@ -7,6 +7,7 @@
 module psync_interp (
   input  wire logic         clk,
   input  wire logic         rst_n,
+  input  wire logic         scan_en,
 
   input  wire logic         req_valid,
   output logic              req_ready,

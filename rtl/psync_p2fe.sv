@@ -9,6 +9,7 @@ module psync_p2fe
 (
   input  wire logic         clk,
   input  wire logic         rst_n,
+  input  wire logic         scan_en,
 
   input  wire logic         car_tvalid,
   output logic              car_tready,

@@ -7,6 +7,7 @@
 module psync_pairs (
   input  wire logic        clk,
   input  wire logic        rst_n,
+  input  wire logic        scan_en,
   input  wire logic [13:0] cfg_timeout,
 
   input  wire logic        fill_start,
