@@ -14,15 +14,19 @@ module psync_sram_1024x64 (
   output wire logic [63:0] read_data
 );
 
-  // Read enable is held low during writes to avoid write-through
+  // Read enable is held low during writes to avoid write-through, and the
+  // write enable low while the macro is off, where a clock edge with it
+  // high still costs the macro energy.
   logic read;
+  logic write_on;
 
-  assign read = enable & ~write;
+  assign read     = enable & ~write;
+  assign write_on = enable & write;
 
   RM_IHPSG13_1P_1024x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (enable),
-    .A_WEN       (write),
+    .A_WEN       (write_on),
     .A_REN       (read),
     .A_ADDR      (address),
     .A_DIN       (write_data),
