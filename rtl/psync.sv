@@ -351,24 +351,62 @@ module psync #(
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       head_valid <= 1'b0;
-      head_data  <= '0;
       tail_valid <= 1'b0;
-      tail_data  <= '0;
       p1_stb     <= 1'b0;
-      p1_data    <= '0;
     end else begin
       head_valid <= head_valid_next;
       tail_valid <= tail_valid_next;
-      if (head_valid_next) begin
-        head_data <= head_data_next;
-      end
-      if (tail_valid_next) begin
-        tail_data <= tail_data_next;
-      end
-      p1_stb <= head_valid;
-      if (head_valid) begin
-        p1_data <= head_data;
-      end
+      p1_stb     <= head_valid;
+    end
+  end
+
+  // Entry and output words
+  logic head_clk;
+  logic tail_clk;
+  logic p1_clk;
+
+  psync_clock_gate u_head_gate (
+    .clk         (core_clk),
+    .enable      (head_valid_next),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  psync_clock_gate u_tail_gate (
+    .clk         (core_clk),
+    .enable      (tail_valid_next),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clk)
+  );
+
+  psync_clock_gate u_p1_gate (
+    .clk         (core_clk),
+    .enable      (head_valid),
+    .test_enable (scan_en),
+    .gated_clk   (p1_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      head_data <= '0;
+    end else begin
+      head_data <= head_data_next;
+    end
+  end
+
+  always_ff @(posedge tail_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      tail_data <= '0;
+    end else begin
+      tail_data <= tail_data_next;
+    end
+  end
+
+  always_ff @(posedge p1_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      p1_data <= '0;
+    end else begin
+      p1_data <= head_data;
     end
   end
 
