@@ -2,12 +2,12 @@
 # releases.mk  earlier releases rebuilt from their own commits
 #==============================================================================
 
-# make rebuild-v1.2 clones the release commit into build/releases/v1.2 and
+# make rebuild-v2.0 clones the release commit into build/releases/v2.0 and
 # runs that commit's own targets there, with its own scripts, constraints and
 # sign-off configurations. A clone that is already at the commit and clean is
 # reused, so that its stages restart from their input hashes.
 
-RELEASES        := v1.0 v1.1 v1.2
+RELEASES        := v1.0 v1.1 v1.2 v2.0
 RELEASE_ROOT    := build/releases
 RELEASE_TARGETS := $(RELEASES:%=rebuild-%)
 
@@ -19,14 +19,22 @@ RELEASE_TARGETS := $(RELEASES:%=rebuild-%)
 RELEASE_COMMIT_v1.0 := 5d6327b7bf1b990ca052c38c266f15c0fcf76f29
 RELEASE_COMMIT_v1.1 := 66ea3ed539aa1decb66ab33765d6ab0a45de1553
 RELEASE_COMMIT_v1.2 := 873a1e536b233391415f7fac9bb68696c033ea62
+RELEASE_COMMIT_v2.0 := 5d11089e13e7e1959f7a3c68dae34911785b64c7
 
 # The layout target of each release, then the target that signs it off
 RELEASE_LAYOUT_v1.0  := final
 RELEASE_LAYOUT_v1.1  := eco1-layout
 RELEASE_LAYOUT_v1.2  := eco2-layout
+RELEASE_LAYOUT_v2.0  := final eco-metal
 RELEASE_SIGNOFF_v1.0 := signoff
 RELEASE_SIGNOFF_v1.1 := eco1-signoff
 RELEASE_SIGNOFF_v1.2 := eco2-signoff
+RELEASE_SIGNOFF_v2.0 := signoff
+
+# Release 2.0's own signoff target writes the metal run's log under
+# build/signoff before anything there has made that folder, so the folder is
+# made in the release tree first. The release's files stay as they are.
+RELEASE_FOLDERS_v2.0 := build/signoff
 
 # Final DEFs as path:sha256, each as its release run built it. A release
 # build repeats its own and those of the releases below it.
@@ -36,6 +44,8 @@ RELEASE_DEF_v1.2  := build/eco2/flow/results/ihp-sg13g2/psync/base/6_final.def:6
 RELEASE_DEFS_v1.0 := $(RELEASE_DEF_v1.0)
 RELEASE_DEFS_v1.1 := $(RELEASE_DEF_v1.0) $(RELEASE_DEF_v1.1)
 RELEASE_DEFS_v1.2 := $(RELEASE_DEF_v1.0) $(RELEASE_DEF_v1.1) $(RELEASE_DEF_v1.2)
+RELEASE_DEFS_v2.0 := build/flow/def/6_final.def:5058e064e507884edac118a77b202eab6b89b1ea7fb70928af1e60a97e678334 \
+                     build/metal/base/results/ihp-sg13g2/psync/metal/6_final.def:d1222cca9e2f86ca97bf8ed8f3e36888c9b305a2c19cb74aa106125463117215
 
 #------------------------------------------------------------------------------
 # Threads and environment
@@ -76,6 +86,7 @@ $(RELEASE_TARGETS): rebuild-%:
 	fi
 	$(RELEASE_MAKE) $(RELEASE_ROOT)/$* $(RELEASE_LAYOUT_$*) THREADS=$(RELEASE_LAYOUT_THREADS)
 	$(MAKE) --no-print-directory release-defs RELEASE_TREE=$(RELEASE_ROOT)/$* RELEASE_DEFS="$(RELEASE_DEFS_$*)"
+	$(if $(RELEASE_FOLDERS_$*),mkdir -p $(addprefix $(RELEASE_ROOT)/$*/,$(RELEASE_FOLDERS_$*)))
 	$(RELEASE_MAKE) $(RELEASE_ROOT)/$* $(RELEASE_SIGNOFF_$*) THREADS=$(RELEASE_SIGNOFF_THREADS)
 
 # Each final DEF of a release tree against its recorded hash
