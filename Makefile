@@ -837,7 +837,7 @@ check-spares:
 check-spares-selftest:
 	@test -f "$(SPARES_ODB)" || { echo "check-spares-selftest: no stage database '$(SPARES_ODB)'"; exit 1; }
 	rm -rf $(SPARES_SELFTEST) && mkdir -p $(SPARES_SELFTEST)
-	for defect in group input; do \
+	for defect in group input gated; do \
 	    GOOD_ODB=$(SPARES_ODB) BAD_ODB=$(SPARES_SELFTEST)/$$defect.odb BREAK=$$defect \
 	        $(PNR_CMD) scripts/spares_break.tcl > $(SPARES_SELFTEST)/$$defect-break.log 2>&1 || exit 1; \
 	    ! $(MAKE) --no-print-directory check-spares SPARES_ODB=$(SPARES_SELFTEST)/$$defect.odb \
@@ -845,10 +845,11 @@ check-spares-selftest:
 	done
 	grep -E "^FAIL  ring spread .* [1-9][0-9]* beyond" $(SPARES_SELFTEST)/group.log
 	grep -E "^FAIL  ties .*_nand2_0/B is open" $(SPARES_SELFTEST)/input.log
+	grep -E "^FAIL  ties .*_core_flop_0 clocked from 'core_clk behind " $(SPARES_SELFTEST)/gated.log
 	! $(MAKE) --no-print-directory check-spares SPARES_ODB=$(SPARES_SELFTEST)/missing.odb \
 	    SPARES_DIR=$(SPARES_SELFTEST)/missing > $(SPARES_SELFTEST)/missing.log 2>&1
 	grep "no stage database" $(SPARES_SELFTEST)/missing.log
-	@echo "check-spares-selftest: the check failed on all three bad inputs, as it must"
+	@echo "check-spares-selftest: the check failed on all four bad inputs, as it must"
 
 #==============================================================================
 # Engineering changes on the released layout

@@ -46,7 +46,9 @@ proc distance {a b} {
     expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
-# The input port that clocks a pin, through buffers, inverters and gates
+# The input port that clocks a pin, through buffers, inverters and gates.
+# A clock gate on the way is named after the port, since a spare flop behind
+# one takes no clock while the gate is shut.
 proc clock_port {iterm} {
     set net [$iterm getNet]
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
@@ -56,6 +58,9 @@ proc clock_port {iterm} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} { return "" }
         set inst [$driver getInst]
+        if {[regexp {gcp} [[$inst getMaster] getName]]} {
+            return "[clock_port [$inst findITerm CLK]] behind [$inst getName]"
+        }
         set input [$inst findITerm CLK]
         if {$input eq "NULL"} { set input [$inst findITerm A] }
         if {$input eq "NULL"} { return "" }

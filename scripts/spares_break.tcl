@@ -53,6 +53,26 @@ switch $::env(BREAK) {
         $gate setDoNotTouch 1
         puts "spares_break: spare_${chosen}_nand2_0/B untied"
     }
+    gated {
+        # One core spare flop moves to the clock behind the first clock gate.
+        set gate ""
+        foreach inst [$block getInsts] {
+            if {[regexp {gcp} [[$inst getMaster] getName]]} {
+                set gate $inst
+                break
+            }
+        }
+        if {$gate eq ""} {
+            error "spares_break: no clock gate in $::env(GOOD_ODB)"
+        }
+        set flop [$block findInst spare_${chosen}_core_flop_0]
+        if {$flop eq "NULL"} {
+            error "spares_break: no spare_${chosen}_core_flop_0"
+        }
+        [$flop findITerm CLK] disconnect
+        [$flop findITerm CLK] connect [[$gate findITerm GCLK] getNet]
+        puts "spares_break: spare_${chosen}_core_flop_0 clocked behind [$gate getName]"
+    }
     default {
         error "spares_break: unknown damage '$::env(BREAK)'"
     }
