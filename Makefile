@@ -524,9 +524,11 @@ check-clock-selftest:
 	    $(PNR_CMD) scripts/clock_check.tcl > $(CHECKS)/clock-selftest/delayed.log 2>&1
 	grep "^FAIL  insertion delay .* at u_interp" $(CHECKS)/clock-selftest/delayed.log
 	! CLOCK_ODB=$(CLOCK_ODB) CLOCK_SDC=$(SIGNOFF_SDC) CLOCK_INSERTION_LIMIT=0.1 CLOCK_SKEW_LIMIT=0.1 \
-	    CLOCK_SRAM_LEAD_LIMIT=0.1 $(PNR_CMD) scripts/clock_check.tcl > $(CHECKS)/clock-selftest/tight.log 2>&1
+	    CLOCK_SRAM_LEAD_LIMIT=0.1 CLOCK_ENABLE_SLACK_LIMIT=20 \
+	    $(PNR_CMD) scripts/clock_check.tcl > $(CHECKS)/clock-selftest/tight.log 2>&1
 	grep "^FAIL" $(CHECKS)/clock-selftest/tight.log
 	grep -q "^FAIL  insertion delay" $(CHECKS)/clock-selftest/tight.log
+	grep -q "^FAIL  gate enable" $(CHECKS)/clock-selftest/tight.log
 	grep -q "^FAIL  skew" $(CHECKS)/clock-selftest/tight.log
 	grep -q "^FAIL  SRAM lead" $(CHECKS)/clock-selftest/tight.log
 	! CLOCK_ODB=$(RESULTS)/3_place.odb CLOCK_SDC=$(SIGNOFF_SDC) \

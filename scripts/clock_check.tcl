@@ -9,6 +9,7 @@ proc limit {name default} {
 set insertion_limit [limit CLOCK_INSERTION_LIMIT 2.7]
 set skew_limit      [limit CLOCK_SKEW_LIMIT      0.6]
 set lead_limit      [limit CLOCK_SRAM_LEAD_LIMIT 0.4]
+set enable_limit    [limit CLOCK_ENABLE_SLACK_LIMIT 0.0]
 
 set failures 0
 
@@ -88,6 +89,32 @@ result "skew" [expr {$skew <= $skew_limit}] \
         $insertion [lindex $latest 1] $skew_limit]
 
 #------------------------------------------------------------------------------
+# Clock gate enables against the gate's own clock
+#------------------------------------------------------------------------------
+
+# The enable has to settle before the clock rises at the gate, which lies
+# above the registers in the tree and so sees the edge early.
+set gates [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp_*"]
+set worst_enable {}
+foreach gate $gates {
+    set pin   [get_pins -of_objects $gate -filter "lib_pin_name == GATE"]
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack]} {
+        error "clock_check: no setup slack at [get_full_name $pin]"
+    }
+    if {$worst_enable eq "" || $slack < [lindex $worst_enable 0]} {
+        set worst_enable [list $slack [get_full_name $pin]]
+    }
+}
+if {[llength $gates]} {
+    result "gate enable" [expr {[lindex $worst_enable 0] >= $enable_limit}] \
+        [format "worst setup slack %.3f ns at %s over %d clock gates, limit %.3f ns" \
+            [lindex $worst_enable 0] [lindex $worst_enable 1] [llength $gates] $enable_limit]
+} else {
+    result "gate enable" 1 "no clock gates"
+}
+
+#------------------------------------------------------------------------------
 # SRAM clocks against the registers that take their read data
 #------------------------------------------------------------------------------
 
@@ -135,7 +162,7 @@ foreach sram $srams {
 }
 
 if {$failures} {
-    puts "clock_check: $failures of [expr {2 + [llength $srams]}] checks failed"
+    puts "clock_check: $failures of [expr {3 + [llength $srams]}] checks failed"
     exit 1
 }
-puts "clock_check: all [expr {2 + [llength $srams]}] checks passed"
+puts "clock_check: all [expr {3 + [llength $srams]}] checks passed"
