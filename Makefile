@@ -500,6 +500,39 @@ check-xprop-selftest:
 	@echo "check-xprop-selftest: the check failed on the unreset register, as it must"
 
 #------------------------------------------------------------------------------
+# Issue rate of back-to-back requests at the pair store and interpolator
+#------------------------------------------------------------------------------
+
+REQUEST_RATE_RTL  ?= $(filter %/psync_sram_1024x64.sv %/psync_pairs.sv %/psync_interp.sv,$(RTL_FILES))
+REQUEST_RATE_DIR  ?= $(CHECKS)/request-rate
+REQUEST_RATE_ARGS ?=
+
+.PHONY: check-request-rate check-request-rate-selftest
+
+PROJECT_CHECKS += check-request-rate
+
+check-request-rate:
+	rm -rf $(REQUEST_RATE_DIR) && mkdir -p $(REQUEST_RATE_DIR)
+	$(call logged,$(call CHECK_SIM_CMD,psync_request_rate_tb) $(MODEL_FILES) $(REQUEST_RATE_RTL) \
+	    tb/psync_request_rate_tb.sv $(REQUEST_RATE_ARGS),$(REQUEST_RATE_DIR)/rate.log,^stated|^beats|RATE)
+	@grep -q "^RATE PASS" $(REQUEST_RATE_DIR)/rate.log
+
+# The bench must fail on a stated rate without idle cycles, as release 2.0
+# stated it, and on one a cycle slower than the design.
+REQUEST_RATE_SELFTEST := $(CHECKS)/request-rate-selftest
+
+check-request-rate-selftest:
+	rm -rf $(REQUEST_RATE_SELFTEST) && mkdir -p $(REQUEST_RATE_SELFTEST)
+	for spacing in 1 4; do \
+	    ! $(MAKE) --no-print-directory check-request-rate REQUEST_RATE_DIR=$(REQUEST_RATE_SELFTEST)/spacing$$spacing \
+	        REQUEST_RATE_ARGS=+min_spacing=$$spacing > $(REQUEST_RATE_SELFTEST)/spacing$$spacing.log 2>&1 || exit 1; \
+	done
+	grep "RATE FAIL beats 1: handshakes 1 and 2 are 3 cycles apart, stated 1" $(REQUEST_RATE_SELFTEST)/spacing1/rate.log
+	grep "RATE FAIL beats 2: bank reads 1 and 2 are 2 cycles apart, stated 1" $(REQUEST_RATE_SELFTEST)/spacing1/rate.log
+	grep "RATE FAIL beats 1: handshakes 1 and 2 are 3 cycles apart, stated 4" $(REQUEST_RATE_SELFTEST)/spacing4/rate.log
+	@echo "check-request-rate-selftest: the bench failed on both wrong rates, as it must"
+
+#------------------------------------------------------------------------------
 # Clock tree: insertion delay, skew and SRAM lead at the slow corner
 #------------------------------------------------------------------------------
 
@@ -654,13 +687,14 @@ check-flow-selftest: $(DEFS)/3_place.def
 # Continuous integration
 #------------------------------------------------------------------------------
 
-# Model tests; RTL, testbench, coverage and mutants; the flow through
-# placement with its checks and the timing of every mode; equivalence of the
-# placed netlist; the early sign-off checks.
+# Model tests; the request rate bench; RTL, testbench, coverage and mutants;
+# the flow through placement with its checks and the timing of every mode;
+# equivalence of the placed netlist; the early sign-off checks.
 CI_OUT := build/signoff/ci
 
 ci:
 	python3 model/test_model.py
+	$(MAKE) --no-print-directory check-request-rate check-request-rate-selftest
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-flow check-flow-selftest

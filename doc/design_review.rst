@@ -175,6 +175,11 @@ testbenches and the flow. They are listed with the same columns.
      - low
      - A zero P gives theta = 0, so such a detection leaves F unchanged (specification 4.6). Specification, model and RTL changed together, and the bench vectors were generated again.
      - model test ``test_zero_vector_offset``, which fails on release 1.2 with "silent input gives theta -18182 and frequency word -1163648"; bench ``ring`` (a detection on zero samples with threshold 0 and the loop on, then a tone that must leave unchanged), which fails on the RTL of release 1.2 with "frequency word moved by a detection on silent input"; P1 results of the zero detections in bench ``review`` (first beat case); planted fault ``zero_vector_turns``
+   * - F17
+     - The store READY, ``est_tready`` and ``req_valid`` held high, back-to-back one-beat requests. ``req_ready`` is registered and stays low while a request passes the request register and the pair and bank stage, so the handshakes come at h, h + 3 and h + 6, the beats issue at h + 2, h + 5 and h + 8 (the banks are read one cycle later), and two read cycles in three are idle. Two-beat requests leave one idle cycle each, and from three beats on no gap remains. Specification 8.2 said that the next request's reads follow without a gap.
+     - low
+     - The rate is stated: back-to-back requests of N beats are taken every max(N, 3) cycles and read in N of them (specification 8.2, integration notes 9). The gap stays. Removing it needs a request that can wait in the request register while the one ahead waits to issue: a load enable on the 52 flops of the pair and bank stage, a held valid flag, a longer ``req_ready`` term and the error and stale events moved with the request, a few tens of gates and no new data registers (an estimate, not built). The 10-cycle latency bound and the release and timeout windows, which the testbench holds, would then have to be shown again. Requests of three beats or more gain nothing from it.
+     - ``make check-request-rate`` in CI: bench ``psync_request_rate_tb`` on the pair store and interpolator, back-to-back requests of 1, 2, 3, 4, 5, 8, 64 and 256 beats, with the spacing of handshakes, bank reads and estimate beats held to the stated rate. It fails on the rate that release 2.0 stated, with "RATE FAIL beats 1: handshakes 1 and 2 are 3 cycles apart, stated 1" (``make check-request-rate-selftest``).
 
 3. Second plan review
 =====================

@@ -524,6 +524,16 @@ and each is left to the chip or to a later run:
 9. Channel estimates
 ====================
 
+Requests are answered in order, and while ``est_tready`` is high the first
+beat of each leaves at most 10 cycles after its handshake. A request holds
+the request port for at least three cycles, so with the store READY and
+``req_valid`` and ``est_tready`` held high, requests of N beats are taken
+every max(N, 3) cycles. One-beat requests then give one estimate beat in
+three cycles and two-beat requests two in three, while requests of three
+beats or more give a beat in every cycle (specification, section 8.2, and
+``make check-request-rate``). An equalizer that needs short runs of carriers
+at full rate must join them into requests of at least three beats.
+
 Each estimate beat gives both transmitters' responses, interpolated between
 pilot pairs (specification, section 8). A path delayed from the start of the
 FFT window turns the channel from carrier to carrier, and the estimate of

@@ -490,11 +490,32 @@ Cycle Stage
 8     output register, first beat valid
 ===== ===========================================================
 
-``req_ready`` is high only in READY and when the request in progress has at
-most four beats left to issue, so the next request's reads follow without a
-gap. While ``est_tready`` is high, the first beat of every request leaves at
-most 10 cycles after its handshake. An output buffer takes the beats that are
-in flight when ``est_tready`` falls.
+``req_ready`` is registered. It is high only in READY, when the request in
+progress has at most four beats left to issue, and when no request is on its
+way from the handshake to the issue of its first beat. A request taken in
+cycle 0 issues its first beat at the end of cycle 2, so ``req_ready`` is low
+in cycles 1 and 2 and the next handshake comes in cycle 3 at the earliest.
+While READY, ``req_valid`` and ``est_tready`` stay high, back-to-back requests
+of N beats are therefore taken every max(N, 3) cycles, and each reads the
+banks in N consecutive cycles. Requests of one and two beats leave two and one
+idle read cycles each, and from three beats on the reads follow without a
+gap. The rates are given in the following table.
+
+======= ==================== =============== =======================
+Beats   Handshakes per cycle Reads per cycle Idle cycles per request
+======= ==================== =============== =======================
+1       1/3                  1/3             2
+2       1/3                  2/3             1
+3       1/3                  1               0
+N > 3   1/N                  1               0
+======= ==================== =============== =======================
+
+The second request of a burst can be taken up to two cycles ahead of this
+rate, because the first one found the beat issue idle. It then waits for the
+first one's last beat. Estimate beats leave with the spacing of the reads,
+five cycles after them. While ``est_tready`` is high, the first beat of every
+request leaves at most 10 cycles after its handshake. An output buffer takes
+the beats that are in flight when ``est_tready`` falls.
 
 8.3 Estimation error
 --------------------

@@ -106,6 +106,22 @@ In run R11 the same check took 27.1 s with only one DRC job on the machine,
 and 24.6 s and 34.5 s in the two sign-off runs, which shared it with layout
 and sign-off runs.
 
+The issue rate of back-to-back requests (specification 8.2, finding F17) is
+checked by a unit bench of its own, ``tb/psync_request_rate_tb.sv``, which
+``make check-request-rate`` runs with the simulator in CI in about a second.
+It drives the pair store and the interpolator, wired as in the block, with
+the store filled through its write port and READY, ``est_tready`` high, and
+``req_valid`` held high through each burst of six requests of 1, 2, 3, 4, 5,
+8, 64 and 256 beats. The spacing of the handshakes, of the cycles with a bank
+enable and of the estimate beats, and ``est_tlast`` on the last beat of each
+request, are held to the stated rate. Its smallest handshake spacing, 3
+cycles, is a parameter of the bench and can be set with ``+min_spacing``.
+The first interval of a burst is only held to at most the rate (section 8.2
+of the specification). ``make check-request-rate-selftest`` requires the
+bench to fail with a spacing of 1, the rate stated up to release 2.0, and
+with 4. The bench does not check estimate values, stalls of ``est_tready``
+or requests above K\ :sub:`max`, which read no bank.
+
 2. Directed tests
 =================
 
