@@ -43,3 +43,6 @@ EQUIV_REF_CMD = $(SYNTH) ref --top psync --remove-port scan_out $(addprefix --li
 # behaviour here (a bit passed ten buffers of skew intact, where Icarus
 # dropped it), so a routed netlist needs no cell delays.
 CHECK_SIM_CMD = $(SIM) sim +define+FUNCTIONAL -nospecify --timescale 1ns/1ps --threads $(CHECK_THREADS) --top $(1)
+
+# Every signal of a run, arrays too, into a VCD file: $(call SIM_TRACE,FILE)
+SIM_TRACE = -vcd $(1) +vcd_arrays
