@@ -533,6 +533,32 @@ check-request-rate-selftest:
 	@echo "check-request-rate-selftest: the bench failed on both wrong rates, as it must"
 
 #------------------------------------------------------------------------------
+# Power analysis: register groups and clock tree cells
+#------------------------------------------------------------------------------
+
+# The workload run of the RTL with every register traced, joined with the
+# synthesis register record and the power report of a sign-off run, and the
+# final database's clock tree by level, gate and unit.
+POWER_DIR    ?= $(CHECKS)/power
+POWER_REPORT ?= $(SIGNOFF_OUT)/power/instances.tsv
+POWER_ODB    ?= $(RESULTS)/6_final.odb
+
+.PHONY: power-analysis
+
+power-analysis: $(BUILD)/synth/psync.v | $(SRAM_VIEWS)
+	@test -f $(POWER_REPORT) || { echo "power-analysis: no power report '$(POWER_REPORT)'"; exit 1; }
+	@test -f $(POWER_ODB) || { echo "power-analysis: no final database '$(POWER_ODB)'"; exit 1; }
+	rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR)
+	$(call logged,$(call CHECK_SIM_CMD,psync_tb) $(call SIM_TRACE,$(POWER_DIR)/workload.vcd) $(MODEL_FILES) \
+	    $(RTL_FILES) tb/psync_tb.sv +test=workload +period_ns=9.708,$(POWER_DIR)/workload.log,^BENCH|^FIGURE)
+	python3 scripts/power_groups.py $(POWER_DIR)/workload.vcd $(BUILD)/synth/registers.tsv $(POWER_REPORT) \
+	    $(POWER_DIR)/register_groups.tsv
+	rm -f $(POWER_DIR)/workload.vcd
+	CLOCK_ODB=$(POWER_ODB) CLOCK_CELLS=$(POWER_DIR)/clock_cells.tsv $(PNR_CMD) scripts/clock_cells.tcl \
+	    > $(POWER_DIR)/clock_cells.log 2>&1 || { tail -n 20 $(POWER_DIR)/clock_cells.log; exit 1; }
+	grep "^clock_cells:" $(POWER_DIR)/clock_cells.log
+
+#------------------------------------------------------------------------------
 # Clock tree: insertion delay, skew and SRAM lead at the slow corner
 #------------------------------------------------------------------------------
 
