@@ -28,7 +28,8 @@ FLOW_SDC      := constraints/psync_flow.sdc
 FLOW_CONFIG   := flow/config.mk
 FLOOR_SCRIPTS := flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/floorplan.tcl \
                  flow/pins.tcl flow/pins_release.tcl flow/pins_release.tsv flow/pdn.tcl
-PLACE_SCRIPTS := flow/place_post.tcl flow/spares.tcl flow/scan_stitch.tcl flow/reset_plan.tcl flow/reset_tree.tcl
+PLACE_SCRIPTS := flow/place_post.tcl flow/spares.tcl flow/scan_stitch.tcl flow/reset_plan.tcl flow/reset_tree.tcl \
+                 flow/gate_place.tcl
 CTS_CONFIG    := flow/cts.mk
 CTS_SCRIPTS   := flow/cts_pre.tcl flow/cts_trunk.tcl flow/cts_post.tcl
 ROUTE_CONFIG  := flow/route.mk

@@ -12,3 +12,6 @@ source [file join $flow_dir scan_stitch.tcl]
 
 # Reset trees, before the placement's repair
 source [file join $flow_dir reset_tree.tcl]
+
+# Clock gates by their registers
+source [file join $flow_dir gate_place.tcl]
