@@ -28,7 +28,8 @@ FLOW_SDC      := constraints/psync_flow.sdc
 FLOW_CONFIG   := flow/config.mk
 FLOOR_SCRIPTS := flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/floorplan.tcl \
                  flow/pins.tcl flow/pins_release.tcl flow/pins_release.tsv flow/pdn.tcl
-PLACE_SCRIPTS := flow/place_post.tcl flow/spares.tcl flow/scan_stitch.tcl flow/reset_plan.tcl flow/reset_tree.tcl
+PLACE_SCRIPTS := flow/place_post.tcl flow/spares.tcl flow/scan_stitch.tcl flow/reset_plan.tcl flow/reset_tree.tcl \
+                 flow/gate_place.tcl
 CTS_CONFIG    := flow/cts.mk
 CTS_SCRIPTS   := flow/cts_pre.tcl flow/cts_trunk.tcl flow/cts_post.tcl
 ROUTE_CONFIG  := flow/route.mk
@@ -500,6 +501,65 @@ check-xprop-selftest:
 	@echo "check-xprop-selftest: the check failed on the unreset register, as it must"
 
 #------------------------------------------------------------------------------
+# Issue rate of back-to-back requests at the pair store and interpolator
+#------------------------------------------------------------------------------
+
+REQUEST_RATE_RTL  ?= $(filter %/psync_sram_1024x64.sv %/psync_pairs.sv %/psync_interp.sv,$(RTL_FILES))
+REQUEST_RATE_DIR  ?= $(CHECKS)/request-rate
+REQUEST_RATE_ARGS ?=
+
+.PHONY: check-request-rate check-request-rate-selftest
+
+PROJECT_CHECKS += check-request-rate
+
+check-request-rate:
+	rm -rf $(REQUEST_RATE_DIR) && mkdir -p $(REQUEST_RATE_DIR)
+	$(call logged,$(call CHECK_SIM_CMD,psync_request_rate_tb) $(MODEL_FILES) $(REQUEST_RATE_RTL) \
+	    tb/psync_request_rate_tb.sv $(REQUEST_RATE_ARGS),$(REQUEST_RATE_DIR)/rate.log,^stated|^beats|RATE)
+	@grep -q "^RATE PASS" $(REQUEST_RATE_DIR)/rate.log
+
+# The bench must fail on a stated rate without idle cycles, as release 2.0
+# stated it, and on one a cycle slower than the design.
+REQUEST_RATE_SELFTEST := $(CHECKS)/request-rate-selftest
+
+check-request-rate-selftest:
+	rm -rf $(REQUEST_RATE_SELFTEST) && mkdir -p $(REQUEST_RATE_SELFTEST)
+	for spacing in 1 4; do \
+	    ! $(MAKE) --no-print-directory check-request-rate REQUEST_RATE_DIR=$(REQUEST_RATE_SELFTEST)/spacing$$spacing \
+	        REQUEST_RATE_ARGS=+min_spacing=$$spacing > $(REQUEST_RATE_SELFTEST)/spacing$$spacing.log 2>&1 || exit 1; \
+	done
+	grep "RATE FAIL beats 1: handshakes 1 and 2 are 3 cycles apart, stated 1" $(REQUEST_RATE_SELFTEST)/spacing1/rate.log
+	grep "RATE FAIL beats 2: bank reads 1 and 2 are 2 cycles apart, stated 1" $(REQUEST_RATE_SELFTEST)/spacing1/rate.log
+	grep "RATE FAIL beats 1: handshakes 1 and 2 are 3 cycles apart, stated 4" $(REQUEST_RATE_SELFTEST)/spacing4/rate.log
+	@echo "check-request-rate-selftest: the bench failed on both wrong rates, as it must"
+
+#------------------------------------------------------------------------------
+# Power analysis: register groups and clock tree cells
+#------------------------------------------------------------------------------
+
+# The workload run of the RTL with every register traced, joined with the
+# synthesis register record and the power report of a sign-off run, and the
+# final database's clock tree by level, gate and unit.
+POWER_DIR    ?= $(CHECKS)/power
+POWER_REPORT ?= $(SIGNOFF_OUT)/power/instances.tsv
+POWER_ODB    ?= $(RESULTS)/6_final.odb
+
+.PHONY: power-analysis
+
+power-analysis: $(BUILD)/synth/psync.v | $(SRAM_VIEWS)
+	@test -f $(POWER_REPORT) || { echo "power-analysis: no power report '$(POWER_REPORT)'"; exit 1; }
+	@test -f $(POWER_ODB) || { echo "power-analysis: no final database '$(POWER_ODB)'"; exit 1; }
+	rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR)
+	$(call logged,$(call CHECK_SIM_CMD,psync_tb) $(call SIM_TRACE,$(POWER_DIR)/workload.vcd) $(MODEL_FILES) \
+	    $(RTL_FILES) tb/psync_tb.sv +test=workload +period_ns=9.708,$(POWER_DIR)/workload.log,^BENCH|^FIGURE)
+	python3 scripts/power_groups.py $(POWER_DIR)/workload.vcd $(BUILD)/synth/registers.tsv $(POWER_REPORT) \
+	    $(POWER_DIR)/register_groups.tsv
+	rm -f $(POWER_DIR)/workload.vcd
+	CLOCK_ODB=$(POWER_ODB) CLOCK_CELLS=$(POWER_DIR)/clock_cells.tsv $(PNR_CMD) scripts/clock_cells.tcl \
+	    > $(POWER_DIR)/clock_cells.log 2>&1 || { tail -n 20 $(POWER_DIR)/clock_cells.log; exit 1; }
+	grep "^clock_cells:" $(POWER_DIR)/clock_cells.log
+
+#------------------------------------------------------------------------------
 # Clock tree: insertion delay, skew and SRAM lead at the slow corner
 #------------------------------------------------------------------------------
 
@@ -524,9 +584,11 @@ check-clock-selftest:
 	    $(PNR_CMD) scripts/clock_check.tcl > $(CHECKS)/clock-selftest/delayed.log 2>&1
 	grep "^FAIL  insertion delay .* at u_interp" $(CHECKS)/clock-selftest/delayed.log
 	! CLOCK_ODB=$(CLOCK_ODB) CLOCK_SDC=$(SIGNOFF_SDC) CLOCK_INSERTION_LIMIT=0.1 CLOCK_SKEW_LIMIT=0.1 \
-	    CLOCK_SRAM_LEAD_LIMIT=0.1 $(PNR_CMD) scripts/clock_check.tcl > $(CHECKS)/clock-selftest/tight.log 2>&1
+	    CLOCK_SRAM_LEAD_LIMIT=0.1 CLOCK_ENABLE_SLACK_LIMIT=20 \
+	    $(PNR_CMD) scripts/clock_check.tcl > $(CHECKS)/clock-selftest/tight.log 2>&1
 	grep "^FAIL" $(CHECKS)/clock-selftest/tight.log
 	grep -q "^FAIL  insertion delay" $(CHECKS)/clock-selftest/tight.log
+	grep -q "^FAIL  gate enable" $(CHECKS)/clock-selftest/tight.log
 	grep -q "^FAIL  skew" $(CHECKS)/clock-selftest/tight.log
 	grep -q "^FAIL  SRAM lead" $(CHECKS)/clock-selftest/tight.log
 	! CLOCK_ODB=$(RESULTS)/3_place.odb CLOCK_SDC=$(SIGNOFF_SDC) \
@@ -652,13 +714,14 @@ check-flow-selftest: $(DEFS)/3_place.def
 # Continuous integration
 #------------------------------------------------------------------------------
 
-# Model tests; RTL, testbench, coverage and mutants; the flow through
-# placement with its checks and the timing of every mode; equivalence of the
-# placed netlist; the early sign-off checks.
+# Model tests; the request rate bench; RTL, testbench, coverage and mutants;
+# the flow through placement with its checks and the timing of every mode;
+# equivalence of the placed netlist; the early sign-off checks.
 CI_OUT := build/signoff/ci
 
 ci:
 	python3 model/test_model.py
+	$(MAKE) --no-print-directory check-request-rate check-request-rate-selftest
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-flow check-flow-selftest
@@ -837,7 +900,7 @@ check-spares:
 check-spares-selftest:
 	@test -f "$(SPARES_ODB)" || { echo "check-spares-selftest: no stage database '$(SPARES_ODB)'"; exit 1; }
 	rm -rf $(SPARES_SELFTEST) && mkdir -p $(SPARES_SELFTEST)
-	for defect in group input; do \
+	for defect in group input gated; do \
 	    GOOD_ODB=$(SPARES_ODB) BAD_ODB=$(SPARES_SELFTEST)/$$defect.odb BREAK=$$defect \
 	        $(PNR_CMD) scripts/spares_break.tcl > $(SPARES_SELFTEST)/$$defect-break.log 2>&1 || exit 1; \
 	    ! $(MAKE) --no-print-directory check-spares SPARES_ODB=$(SPARES_SELFTEST)/$$defect.odb \
@@ -845,10 +908,11 @@ check-spares-selftest:
 	done
 	grep -E "^FAIL  ring spread .* [1-9][0-9]* beyond" $(SPARES_SELFTEST)/group.log
 	grep -E "^FAIL  ties .*_nand2_0/B is open" $(SPARES_SELFTEST)/input.log
+	grep -E "^FAIL  ties .*_core_flop_0 clocked from 'core_clk behind " $(SPARES_SELFTEST)/gated.log
 	! $(MAKE) --no-print-directory check-spares SPARES_ODB=$(SPARES_SELFTEST)/missing.odb \
 	    SPARES_DIR=$(SPARES_SELFTEST)/missing > $(SPARES_SELFTEST)/missing.log 2>&1
 	grep "no stage database" $(SPARES_SELFTEST)/missing.log
-	@echo "check-spares-selftest: the check failed on all three bad inputs, as it must"
+	@echo "check-spares-selftest: the check failed on all four bad inputs, as it must"
 
 #==============================================================================
 # Engineering changes on the released layout
