@@ -86,19 +86,36 @@ module psync_derot
   // the input from the declaring tap until freq_load has been seen.
   logic [31:0] phase;
   logic [31:0] frequency;
+  logic        phase_clk;
+  logic        frequency_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  psync_clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      (step[0]),
+    .test_enable (scan_en),
+    .gated_clk   (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase     <= '0;
+      phase <= '0;
+    end else begin
+      phase <= phase + frequency;
+    end
+  end
+
+  psync_clock_gate u_frequency_gate (
+    .clk         (clk),
+    .enable      (freq_load),
+    .test_enable (scan_en),
+    .gated_clk   (frequency_clk)
+  );
+
+  always_ff @(posedge frequency_clk or negedge rst_n) begin
+    if (!rst_n) begin
       frequency <= '0;
     end else begin
-      if (step[0]) begin
-        phase <= phase + frequency;
-      end
-
-      if (freq_load) begin
-        frequency <= freq_word;
-      end
+      frequency <= freq_word;
     end
   end
 
@@ -134,7 +151,19 @@ module psync_derot
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The table registers follow the phase, so they load only in the two
+  // cycles after it steps. They also run while the delay lines are cleared
+  // after reset, which loads the values of phase zero before the first sample.
+  logic table_clk;
+
+  psync_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (step[1] | step[2] | ~lines_ready),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
     if (sine_turn) begin
       sine_magnitude <= table_value;
       sine_negative  <= quadrant[1];
@@ -148,24 +177,42 @@ module psync_derot
   // Operands
   // ==========================================================================
 
-  // The operands follow the input while smp_in_ready is high, so the enable
-  // does not depend on smp_in_valid. After the first product slot the two
-  // halves of the sample swap places for the Q output.
+  // The operands load on acceptance, and the sample halves swap places in
+  // the next cycle for the Q output.
   logic signed [11:0] first;
   logic signed [11:0] second;
   logic signed [11:0] cosine;
   logic signed [11:0] sine;
+  logic               sample_clk;
+  logic               rotation_clk;
 
-  always_ff @(posedge clk) begin
+  psync_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (accept | step[0]),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
     if (smp_in_ready) begin
       first  <= smp_in_data[23:12];
       second <= smp_in_data[11:0];
-      cosine <= cosine_negative ? -$signed({1'b0, cosine_magnitude}) : $signed({1'b0, cosine_magnitude});
-      sine   <= sine_negative ? -$signed({1'b0, sine_magnitude}) : $signed({1'b0, sine_magnitude});
-    end else if (step[0]) begin
+    end else begin
       first  <= second;
       second <= first;
     end
+  end
+
+  psync_clock_gate u_rotation_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (rotation_clk)
+  );
+
+  always_ff @(posedge rotation_clk) begin
+    cosine <= cosine_negative ? -$signed({1'b0, cosine_magnitude}) : $signed({1'b0, cosine_magnitude});
+    sine   <= sine_negative ? -$signed({1'b0, sine_magnitude}) : $signed({1'b0, sine_magnitude});
   end
 
   // ==========================================================================
@@ -184,7 +231,16 @@ module psync_derot
   assign second_high_product = second * $signed(sine[11:6]);
   assign second_low_product  = second * $signed({1'b0, sine[5:0]});
 
-  always_ff @(posedge clk) begin
+  logic product_clk;
+
+  psync_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (step[0] | step[1]),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     first_high  <= first * $signed(cosine[11:6]);
     first_low   <= first * $signed({1'b0, cosine[5:0]});
     second_high <= step[1] ? ~second_high_product : second_high_product;
@@ -195,10 +251,20 @@ module psync_derot
   // second product, which 65 more in the offset turns into a negation.
   logic signed [23:0] dot;
   logic signed [23:0] dot_offset;
+  logic               sum_clk;
 
   assign dot_offset = step[2] ? 24'sd1088 : 24'sd1023;
 
-  always_ff @(posedge clk) begin
+  // The sum and its rounded I half share one gate, so limited_i also loads
+  // in the cycle before it is needed.
+  psync_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (step[1] | step[2]),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     dot <= ({{6{first_high[17]}}, first_high} << 6)
          + {{6{first_low[17]}}, first_low}
          + ({{6{second_high[17]}}, second_high} << 6)
@@ -219,14 +285,23 @@ module psync_derot
   assign rounded = dot[23:11] + {12'd0, ~dot[23] & (&dot[10:0])};
   assign limited = (rounded[12] == rounded[11]) ? rounded[11:0] : {rounded[12], {11{~rounded[12]}}};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     limited_i <= limited;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic output_clk;
+
+  psync_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (step[3]),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       smp_out_data <= '0;
-    end else if (step[3]) begin
+    end else begin
       smp_out_data <= {limited_i, limited};
     end
   end

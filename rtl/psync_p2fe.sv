@@ -159,9 +159,8 @@ module psync_p2fe
   logic [3:0]   beat_user;
   logic [3:0]   beat_tag;
   logic [111:0] beat_data;
+  logic         beat_clk;
 
-  // The beat fields are read only in the cycle after a transfer, so they are
-  // loaded on every edge and need no enable on the input path.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
@@ -170,12 +169,32 @@ module psync_p2fe
     end
   end
 
-  always_ff @(posedge clk) begin
-    beat_first <= ~in_symbol;
-    beat_last  <= car_tlast;
-    beat_user  <= car_tuser[3:0];
-    beat_tag   <= car_tuser[7:4];
-    beat_data  <= car_tdata;
+  // The beat fields are read only in the cycle after a transfer. The reset
+  // keeps the fields that the framing gates decode known before the first
+  // transfer.
+  psync_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_first <= 1'b0;
+      beat_last  <= 1'b0;
+      beat_user  <= '0;
+      beat_tag   <= '0;
+    end else begin
+      beat_first <= ~in_symbol;
+      beat_last  <= car_tlast;
+      beat_user  <= car_tuser[3:0];
+      beat_tag   <= car_tuser[7:4];
+    end
+  end
+
+  always_ff @(posedge beat_clk) begin
+    beat_data <= car_tdata;
   end
 
   // ==========================================================================
@@ -335,25 +354,16 @@ module psync_p2fe
   // Every P2 symbol with room takes the next l, a one-beat one included.
   assign admit_counted   = beat_valid & beat_first & ~first_is_part & ~first_bad_code & room;
 
+  // Event flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mode           <= MODE_IDLE;
-      symbol_checked <= 1'b0;
-      beat_index     <= '0;
-      last_index     <= '0;
-      lead           <= '0;
-      symbol_kmax    <= '0;
-      symbol_tag     <= '0;
-      pn_bit         <= 1'b0;
-      reference      <= REF_INIT;
-      phase          <= '0;
-      flush          <= 1'b0;
-      p1a_valid      <= 1'b0;
-      p1a_first      <= 1'b0;
-      p1a_last       <= 1'b0;
-      p1a_abort      <= 1'b0;
-      ev_p2_dropped  <= 1'b0;
-      ev_car_error   <= 1'b0;
+      flush         <= 1'b0;
+      p1a_valid     <= 1'b0;
+      p1a_first     <= 1'b0;
+      p1a_last      <= 1'b0;
+      p1a_abort     <= 1'b0;
+      ev_p2_dropped <= 1'b0;
+      ev_car_error  <= 1'b0;
     end else begin
       flush         <= fill_beat & beat_last;
       p1a_valid     <= 1'b0;
@@ -364,57 +374,116 @@ module psync_p2fe
       ev_car_error  <= length_error;
 
       if (beat_valid & beat_first) begin
-        beat_index     <= 13'd1;
-        last_index     <= expected_last;
-        lead           <= first_lead;
-        symbol_kmax    <= first_kmax;
-        symbol_tag     <= beat_tag;
-        pn_bit         <= PN_BITS[symbol_count[3:0]];
-        reference      <= ref_start(beat_user);
-        phase          <= '0;
-        symbol_checked <= ~first_bad_code & ~length_error;
         if (first_bad_code) begin
-          mode         <= MODE_SKIP;
           ev_car_error <= 1'b1;
         end else if (first_is_part) begin
-          mode      <= MODE_PART;
           p1a_valid <= ~length_error;
           p1a_first <= ~length_error;
           p1a_abort <= length_error;
+        end else if (~admit) begin
+          ev_p2_dropped <= ~room;
+        end
+      end else if (beat_valid & (mode == MODE_PART)) begin
+        p1a_valid <= ~length_error;
+        p1a_last  <= ~length_error & beat_last;
+        p1a_abort <= length_error;
+      end
+    end
+  end
+
+  // Mode and beat count, once a beat
+  logic frame_clk;
+
+  psync_clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (beat_valid),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode           <= MODE_IDLE;
+      symbol_checked <= 1'b0;
+      beat_index     <= '0;
+    end else begin
+      if (beat_first) begin
+        beat_index     <= 13'd1;
+        symbol_checked <= ~first_bad_code & ~length_error;
+        if (first_bad_code) begin
+          mode <= MODE_SKIP;
+        end else if (first_is_part) begin
+          mode <= MODE_PART;
         end else if (admit) begin
           mode <= MODE_FILL;
         end else begin
-          mode          <= MODE_SKIP;
-          ev_p2_dropped <= ~room;
+          mode <= MODE_SKIP;
         end
-      end else if (beat_valid) begin
+      end else begin
         beat_index <= beat_index + 13'd1;
         if (length_error) begin
           mode           <= MODE_SKIP;
           symbol_checked <= 1'b0;
         end
-        if (mode == MODE_PART) begin
-          p1a_valid <= ~length_error;
-          p1a_last  <= ~length_error & beat_last;
-          p1a_abort <= length_error;
-        end
       end
 
-      if (beat_valid & beat_last) begin
+      if (beat_last) begin
         mode <= MODE_IDLE;
-      end
-
-      if (aligned_valid & ~(beat_valid & beat_first)) begin
-        reference <= reference_next;
-        phase     <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
       end
     end
   end
 
   // The previous beat doubles as the part-A data register.
-  always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      previous <= beat_data;
+  always_ff @(posedge frame_clk) begin
+    previous <= beat_data;
+  end
+
+  // Symbol header, from the first beat
+  logic header_clk;
+
+  psync_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (beat_valid & beat_first),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_index  <= '0;
+      lead        <= '0;
+      symbol_kmax <= '0;
+      symbol_tag  <= '0;
+      pn_bit      <= 1'b0;
+    end else begin
+      last_index  <= expected_last;
+      lead        <= first_lead;
+      symbol_kmax <= first_kmax;
+      symbol_tag  <= beat_tag;
+      pn_bit      <= PN_BITS[symbol_count[3:0]];
+    end
+  end
+
+  // Reference sequence and pilot phase
+  logic reference_clk;
+
+  psync_clock_gate u_reference_gate (
+    .clk         (clk),
+    .enable      ((beat_valid & beat_first) | aligned_valid),
+    .test_enable (scan_en),
+    .gated_clk   (reference_clk)
+  );
+
+  always_ff @(posedge reference_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reference <= REF_INIT;
+      phase     <= '0;
+    end else if (beat_valid & beat_first) begin
+      reference <= ref_start(beat_user);
+      phase     <= '0;
+    end else begin
+      reference <= reference_next;
+      phase     <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
     end
   end
 
@@ -451,29 +520,53 @@ module psync_p2fe
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (aligned_valid) begin
-      case (phase)
-        2'd0: begin
-          pilot_upper      <= aligned[0];
-          pilot_upper_sign <= lane_sign[0];
-          pilot_lower      <= aligned_last ? odd_hold : aligned[3];
-          pilot_lower_sign <= aligned_last ? odd_hold_sign : lane_sign[3];
-        end
-        2'd1: begin
-          first_hold      <= aligned[2];
-          first_hold_sign <= lane_sign[2];
-        end
-        default: begin
-          pilot_upper      <= first_hold;
-          pilot_upper_sign <= first_hold_sign;
-          pilot_lower      <= aligned[1];
-          pilot_lower_sign <= lane_sign[1];
-          odd_hold         <= aligned[1];
-          odd_hold_sign    <= lane_sign[1];
-        end
-      endcase
+  logic pilot_clk;
+  logic first_hold_clk;
+  logic odd_hold_clk;
+
+  psync_clock_gate u_pilot_gate (
+    .clk         (clk),
+    .enable      (aligned_valid & (phase != 2'd1)),
+    .test_enable (scan_en),
+    .gated_clk   (pilot_clk)
+  );
+
+  always_ff @(posedge pilot_clk) begin
+    if (phase == 2'd0) begin
+      pilot_upper      <= aligned[0];
+      pilot_upper_sign <= lane_sign[0];
+      pilot_lower      <= aligned_last ? odd_hold : aligned[3];
+      pilot_lower_sign <= aligned_last ? odd_hold_sign : lane_sign[3];
+    end else begin
+      pilot_upper      <= first_hold;
+      pilot_upper_sign <= first_hold_sign;
+      pilot_lower      <= aligned[1];
+      pilot_lower_sign <= lane_sign[1];
     end
+  end
+
+  psync_clock_gate u_first_hold_gate (
+    .clk         (clk),
+    .enable      (aligned_valid & (phase == 2'd1)),
+    .test_enable (scan_en),
+    .gated_clk   (first_hold_clk)
+  );
+
+  always_ff @(posedge first_hold_clk) begin
+    first_hold      <= aligned[2];
+    first_hold_sign <= lane_sign[2];
+  end
+
+  psync_clock_gate u_odd_hold_gate (
+    .clk         (clk),
+    .enable      (aligned_valid & (phase == 2'd2)),
+    .test_enable (scan_en),
+    .gated_clk   (odd_hold_clk)
+  );
+
+  always_ff @(posedge odd_hold_clk) begin
+    odd_hold      <= aligned[1];
+    odd_hold_sign <= lane_sign[1];
   end
 
   // ==========================================================================
@@ -509,18 +602,25 @@ module psync_p2fe
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pilot_valid) begin
-      if (pilot_upper_sign) begin
-        upper <= {negate(pilot_upper[27:14]), negate(pilot_upper[13:0])};
-      end else begin
-        upper <= pilot_upper;
-      end
-      if (pilot_lower_sign) begin
-        lower <= {negate(pilot_lower[27:14]), negate(pilot_lower[13:0])};
-      end else begin
-        lower <= pilot_lower;
-      end
+  logic stripped_clk;
+
+  psync_clock_gate u_stripped_gate (
+    .clk         (clk),
+    .enable      (pilot_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stripped_clk)
+  );
+
+  always_ff @(posedge stripped_clk) begin
+    if (pilot_upper_sign) begin
+      upper <= {negate(pilot_upper[27:14]), negate(pilot_upper[13:0])};
+    end else begin
+      upper <= pilot_upper;
+    end
+    if (pilot_lower_sign) begin
+      lower <= {negate(pilot_lower[27:14]), negate(pilot_lower[13:0])};
+    end else begin
+      lower <= pilot_lower;
     end
   end
 
@@ -544,39 +644,14 @@ module psync_p2fe
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_valid   <= 1'b0;
-      wr_bank    <= '0;
-      wr_address <= '0;
-      bank_count <= '0;
-      word_count <= '0;
       fill_start <= 1'b0;
       fill_abort <= 1'b0;
       fill_done  <= 1'b0;
-      fill_kmax  <= '0;
-      fill_tag   <= '0;
       done_delay <= '0;
     end else begin
       wr_valid   <= stripped_valid;
       fill_start <= stripped_start;
       fill_abort <= stripped_abort;
-
-      if (stripped_start) begin
-        fill_kmax <= symbol_kmax;
-        fill_tag  <= symbol_tag;
-      end
-
-      if (stripped_start) begin
-        bank_count <= '0;
-        word_count <= '0;
-      end else if (stripped_valid) begin
-        wr_bank    <= bank_count;
-        wr_address <= word_count;
-        if (bank_count == 3'd4) begin
-          bank_count <= '0;
-          word_count <= word_count + 10'd1;
-        end else begin
-          bank_count <= bank_count + 3'd1;
-        end
-      end
 
       // The store turns READY on fill_done, two cycles after the last write
       // leaves, by when the pair store has written it into the bank.
@@ -585,13 +660,72 @@ module psync_p2fe
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stripped_valid) begin
-      wr_data <= {{sum_i[14]}, sum_i,
-                  {sum_q[14]}, sum_q,
-                  {difference_i[14]}, difference_i,
-                  {difference_q[14]}, difference_q};
+  // Symbol size and tag for the store
+  logic fill_clk;
+
+  psync_clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (stripped_start),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_kmax <= '0;
+      fill_tag  <= '0;
+    end else begin
+      fill_kmax <= symbol_kmax;
+      fill_tag  <= symbol_tag;
     end
+  end
+
+  // Bank and word of each pair
+  logic count_clk;
+
+  psync_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (stripped_start | stripped_valid),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_bank    <= '0;
+      wr_address <= '0;
+      bank_count <= '0;
+      word_count <= '0;
+    end else if (stripped_start) begin
+      bank_count <= '0;
+      word_count <= '0;
+    end else begin
+      wr_bank    <= bank_count;
+      wr_address <= word_count;
+      if (bank_count == 3'd4) begin
+        bank_count <= '0;
+        word_count <= word_count + 10'd1;
+      end else begin
+        bank_count <= bank_count + 3'd1;
+      end
+    end
+  end
+
+  // Pair word
+  logic pair_clk;
+
+  psync_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (stripped_valid),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    wr_data <= {{sum_i[14]}, sum_i,
+                {sum_q[14]}, sum_q,
+                {difference_i[14]}, difference_i,
+                {difference_q[14]}, difference_q};
   end
 
   logic unused_inputs;

@@ -123,8 +123,19 @@ module psync_pairs (
     end
   end
 
-  // Time spent in READY, in blocks of 1024 cycles
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Time spent in READY, in blocks of 1024 cycles. The count is read only
+  // in READY, so it is cleared on the way in and left standing on the way
+  // out, which keeps its clock stopped outside READY.
+  logic timer_clk;
+
+  psync_clock_gate u_timer_gate (
+    .clk         (clk),
+    .enable      ((state == READY) | done_delay),
+    .test_enable (scan_en),
+    .gated_clk   (timer_clk)
+  );
+
+  always_ff @(posedge timer_clk or negedge rst_n) begin
     if (!rst_n) begin
       prescale <= 10'd0;
       blocks   <= 14'd0;
@@ -140,11 +151,20 @@ module psync_pairs (
   end
 
   // Symbol size and tag
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic symbol_clk;
+
+  psync_clock_gate u_symbol_gate (
+    .clk         (clk),
+    .enable      ((state == EMPTY) & fill_start),
+    .test_enable (scan_en),
+    .gated_clk   (symbol_clk)
+  );
+
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
     if (!rst_n) begin
       store_kmax <= 15'd0;
       store_tag  <= 4'd0;
-    end else if ((state == EMPTY) && fill_start) begin
+    end else begin
       store_kmax <= fill_kmax;
       store_tag  <= fill_tag;
     end
@@ -170,7 +190,19 @@ module psync_pairs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The front end moves its write word and address only on an edge that
+  // sets wr_valid, so these copies load with wr_valid and keep the bank
+  // inputs still between writes.
+  logic write_clk;
+
+  psync_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (wr_valid),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     write_address <= wr_address;
     write_data    <= wr_data;
   end
@@ -242,12 +274,79 @@ module psync_pairs (
     .read_data  (bank_read_data[4])
   );
 
+  // ==========================================================================
   // Read registers at the macro pins
-  always_ff @(posedge clk) begin
+  // ==========================================================================
+
+  // A bank's read data changes only after a read of that bank, so each read
+  // register loads in the cycle after one and holds otherwise.
+  logic [4:0] bank_read;
+  logic       rd_data0_clk;
+  logic       rd_data1_clk;
+  logic       rd_data2_clk;
+  logic       rd_data3_clk;
+  logic       rd_data4_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_read <= 5'd0;
+    end else begin
+      bank_read <= bank_enable & {5{~fill_owner}};
+    end
+  end
+
+  psync_clock_gate u_rd_data0_gate (
+    .clk         (clk),
+    .enable      (bank_read[0]),
+    .test_enable (scan_en),
+    .gated_clk   (rd_data0_clk)
+  );
+
+  psync_clock_gate u_rd_data1_gate (
+    .clk         (clk),
+    .enable      (bank_read[1]),
+    .test_enable (scan_en),
+    .gated_clk   (rd_data1_clk)
+  );
+
+  psync_clock_gate u_rd_data2_gate (
+    .clk         (clk),
+    .enable      (bank_read[2]),
+    .test_enable (scan_en),
+    .gated_clk   (rd_data2_clk)
+  );
+
+  psync_clock_gate u_rd_data3_gate (
+    .clk         (clk),
+    .enable      (bank_read[3]),
+    .test_enable (scan_en),
+    .gated_clk   (rd_data3_clk)
+  );
+
+  psync_clock_gate u_rd_data4_gate (
+    .clk         (clk),
+    .enable      (bank_read[4]),
+    .test_enable (scan_en),
+    .gated_clk   (rd_data4_clk)
+  );
+
+  always_ff @(posedge rd_data0_clk) begin
     rd_data0 <= bank_read_data[0];
+  end
+
+  always_ff @(posedge rd_data1_clk) begin
     rd_data1 <= bank_read_data[1];
+  end
+
+  always_ff @(posedge rd_data2_clk) begin
     rd_data2 <= bank_read_data[2];
+  end
+
+  always_ff @(posedge rd_data3_clk) begin
     rd_data3 <= bank_read_data[3];
+  end
+
+  always_ff @(posedge rd_data4_clk) begin
     rd_data4 <= bank_read_data[4];
   end
 
