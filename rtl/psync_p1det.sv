@@ -69,15 +69,27 @@ module psync_p1det
   // Line zeroing after reset
   // ==========================================================================
 
+  logic       zero_clk;
   logic       zeroing;
   logic [8:0] zero_address;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Reset opens this gate and the phase, pointer and entry gates, because
+  // their registers reset to values other than zero. A reset that is low from
+  // the start has no falling edge, and a two-state simulator then applies it
+  // only at a clock edge.
+  psync_clock_gate u_zero_gate (
+    .clk         (clk),
+    .enable      (zeroing | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (zero_clk)
+  );
+
+  always_ff @(posedge zero_clk or negedge rst_n) begin
     if (!rst_n) begin
       zeroing      <= 1'b1;
       zero_address <= '0;
       lines_ready  <= 1'b0;
-    end else if (zeroing) begin
+    end else begin
       zero_address <= zero_address + 9'd1;
       if (zero_address == 9'd511) begin
         zeroing     <= 1'b0;
@@ -125,10 +137,19 @@ module psync_p1det
   // Sample reduction
   // ==========================================================================
 
+  logic        tap_sample_clk;
   logic [23:0] tap_sample;
   logic [19:0] reduced;
 
-  always_ff @(posedge clk) begin
+  // Only step 1 reads the tapped sample, so it is loaded with tap_valid alone
+  psync_clock_gate u_tap_sample_gate (
+    .clk         (clk),
+    .enable      (tap_valid),
+    .test_enable (scan_en),
+    .gated_clk   (tap_sample_clk)
+  );
+
+  always_ff @(posedge tap_sample_clk) begin
     tap_sample <= tap_data;
   end
 
@@ -138,6 +159,7 @@ module psync_p1det
   // Sine and cosine of the shift
   // ==========================================================================
 
+  logic        phase_clk;
   logic [9:0]  new_phase;
   logic [9:0]  old_phase;
   logic        sine_turn;
@@ -150,20 +172,32 @@ module psync_p1det
   logic [10:0] cosine_magnitude;
   logic        sine_negative;
   logic        cosine_negative;
+  logic        rotation_clk;
   logic [11:0] cosine;
   logic [11:0] sine;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  psync_clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      (step[3] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk or negedge rst_n) begin
     if (!rst_n) begin
       new_phase <= '0;
       old_phase <= OLD_PHASE;
+    end else begin
+      new_phase <= new_phase + 10'd1;
+      old_phase <= old_phase + 10'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       sine_turn <= 1'b0;
     end else begin
       sine_turn <= ~sine_turn;
-      if (step[3]) begin
-        new_phase <= new_phase + 10'd1;
-        old_phase <= old_phase + 10'd1;
-      end
     end
   end
 
@@ -186,17 +220,23 @@ module psync_p1det
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step[1] | step[3]) begin
-      cosine <= cosine_negative ? -{1'b0, cosine_magnitude} : {1'b0, cosine_magnitude};
-      sine   <= sine_negative ? -{1'b0, sine_magnitude} : {1'b0, sine_magnitude};
-    end
+  psync_clock_gate u_rotation_gate (
+    .clk         (clk),
+    .enable      (step[1] | step[3]),
+    .test_enable (scan_en),
+    .gated_clk   (rotation_clk)
+  );
+
+  always_ff @(posedge rotation_clk) begin
+    cosine <= cosine_negative ? -{1'b0, cosine_magnitude} : {1'b0, cosine_magnitude};
+    sine   <= sine_negative ? -{1'b0, sine_magnitude} : {1'b0, sine_magnitude};
   end
 
   // ==========================================================================
   // Sample line
   // ==========================================================================
 
+  logic        pointer_clk;
   logic [8:0]  new_word;
   logic [1:0]  new_lane;
   logic [8:0]  lag_b_word;
@@ -206,13 +246,20 @@ module psync_p1det
   logic [8:0]  oldest_word;
   logic [1:0]  oldest_lane;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  psync_clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (step[4] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       {new_word, new_lane}       <= '0;
       {lag_b_word, lag_b_lane}   <= {LAG_B_WORD, LAG_B_LANE};
       {lag_a_word, lag_a_lane}   <= {LAG_A_WORD, LAG_A_LANE};
       {oldest_word, oldest_lane} <= {OLDEST_WORD, OLDEST_LANE};
-    end else if (step[4]) begin
+    end else begin
       {new_word, new_lane}       <= next_slot(new_word, new_lane);
       {lag_b_word, lag_b_lane}   <= next_slot(lag_b_word, lag_b_lane);
       {lag_a_word, lag_a_lane}   <= next_slot(lag_a_word, lag_a_lane);
@@ -220,6 +267,8 @@ module psync_p1det
     end
   end
 
+  logic        sample_access;
+  logic        sample_address_clk;
   logic        sample_enable;
   logic        sample_write;
   logic [8:0]  sample_address;
@@ -234,36 +283,49 @@ module psync_p1det
   logic [63:0] sample_read_data;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  assign sample_access = zeroing | tap_valid | step[1] | step[2] | step[4];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_enable       <= 1'b0;
       sample_write        <= 1'b0;
-      sample_address      <= '0;
-      sample_lanes        <= '0;
-      sample_read_lane    <= '0;
       sample_pending      <= 1'b0;
       sample_pending_lane <= '0;
     end else begin
-      sample_enable       <= zeroing | tap_valid | step[1] | step[2] | step[4];
+      sample_enable       <= sample_access;
       sample_write        <= zeroing | step[1];
       sample_pending      <= sample_enable & ~sample_write;
       sample_pending_lane <= sample_read_lane;
-      if (zeroing) begin
-        sample_address <= zero_address;
-        sample_lanes   <= 3'b111;
-      end else if (tap_valid) begin
-        sample_address   <= oldest_word;
-        sample_read_lane <= oldest_lane;
-      end else if (step[1]) begin
-        sample_address <= new_word;
-        sample_lanes   <= 3'b001 << new_lane;
-      end else if (step[2]) begin
-        sample_address   <= lag_b_word;
-        sample_read_lane <= lag_b_lane;
-      end else if (step[4]) begin
-        sample_address   <= lag_a_word;
-        sample_read_lane <= lag_a_lane;
-      end
+    end
+  end
+
+  psync_clock_gate u_sample_address_gate (
+    .clk         (clk),
+    .enable      (sample_access),
+    .test_enable (scan_en),
+    .gated_clk   (sample_address_clk)
+  );
+
+  always_ff @(posedge sample_address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_address   <= '0;
+      sample_lanes     <= '0;
+      sample_read_lane <= '0;
+    end else if (zeroing) begin
+      sample_address <= zero_address;
+      sample_lanes   <= 3'b111;
+    end else if (tap_valid) begin
+      sample_address   <= oldest_word;
+      sample_read_lane <= oldest_lane;
+    end else if (step[1]) begin
+      sample_address <= new_word;
+      sample_lanes   <= 3'b001 << new_lane;
+    end else if (step[2]) begin
+      sample_address   <= lag_b_word;
+      sample_read_lane <= lag_b_lane;
+    end else begin
+      sample_address   <= lag_a_word;
+      sample_read_lane <= lag_a_lane;
     end
   end
 
@@ -297,6 +359,7 @@ module psync_p1det
   // Held sample: x(m) for steps 2-3, x(m-1506) 4-5, x(m-482) 6-7, x(m-964) 8-9.
   // It is also the write data of the sample line, zero while the lines are zeroed.
   logic [19:0] selected;
+  logic        held_clk;
 
   always_comb begin
     case (sample_word_lane)
@@ -306,12 +369,19 @@ module psync_p1det
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  psync_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (step[1] | step[3] | step[5] | step[7]),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
     if (!rst_n) begin
       held <= '0;
     end else if (step[1]) begin
       held <= reduced;
-    end else if (step[3] | step[5] | step[7]) begin
+    end else begin
       held <= selected;
     end
   end
@@ -436,18 +506,26 @@ module psync_p1det
   // ==========================================================================
 
   // Entries 0-541 hold the C-A products, 542-1023 the B-A products
+  logic       entry_clk;
   logic [8:0] a_entry_word;
   logic       a_entry_half;
   logic [8:0] b_entry_word;
   logic       b_entry_half;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  psync_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (step[11] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
     if (!rst_n) begin
       a_entry_word <= '0;
       a_entry_half <= 1'b0;
       b_entry_word <= B_ENTRY_FIRST;
       b_entry_half <= 1'b0;
-    end else if (step[11]) begin
+    end else begin
       a_entry_half <= ~a_entry_half;
       b_entry_half <= ~b_entry_half;
       if (a_entry_half) begin
@@ -459,6 +537,8 @@ module psync_p1det
     end
   end
 
+  logic        product_access;
+  logic        product_address_clk;
   logic        product_enable;
   logic        product_write;
   logic [8:0]  product_address;
@@ -468,36 +548,49 @@ module psync_p1det
   logic        product_pending_half;
   logic [63:0] product_read_data;
 
+  assign product_access = zeroing | step[5] | step[8] | step[9] | step[11];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_enable       <= 1'b0;
       product_write        <= 1'b0;
-      product_address      <= '0;
-      product_halves       <= '0;
-      product_read_half    <= 1'b0;
       product_pending      <= 1'b0;
       product_pending_half <= 1'b0;
     end else begin
-      product_enable       <= zeroing | step[5] | step[8] | step[9] | step[11];
+      product_enable       <= product_access;
       product_write        <= zeroing | step[9] | step[11];
       product_pending      <= product_enable & ~product_write;
       product_pending_half <= product_read_half;
-      if (zeroing) begin
-        product_address <= zero_address;
-        product_halves  <= 2'b11;
-      end else if (step[5]) begin
-        product_address   <= b_entry_word;
-        product_read_half <= b_entry_half;
-      end else if (step[8]) begin
-        product_address   <= a_entry_word;
-        product_read_half <= a_entry_half;
-      end else if (step[9]) begin
-        product_address <= b_entry_word;
-        product_halves  <= {b_entry_half, ~b_entry_half};
-      end else if (step[11]) begin
-        product_address <= a_entry_word;
-        product_halves  <= {a_entry_half, ~a_entry_half};
-      end
+    end
+  end
+
+  psync_clock_gate u_product_address_gate (
+    .clk         (clk),
+    .enable      (product_access),
+    .test_enable (scan_en),
+    .gated_clk   (product_address_clk)
+  );
+
+  always_ff @(posedge product_address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_address   <= '0;
+      product_halves    <= '0;
+      product_read_half <= 1'b0;
+    end else if (zeroing) begin
+      product_address <= zero_address;
+      product_halves  <= 2'b11;
+    end else if (step[5]) begin
+      product_address   <= b_entry_word;
+      product_read_half <= b_entry_half;
+    end else if (step[8]) begin
+      product_address   <= a_entry_word;
+      product_read_half <= a_entry_half;
+    end else if (step[9]) begin
+      product_address <= b_entry_word;
+      product_halves  <= {b_entry_half, ~b_entry_half};
+    end else begin
+      product_address <= a_entry_word;
+      product_halves  <= {a_entry_half, ~a_entry_half};
     end
   end
 
@@ -535,12 +628,22 @@ module psync_p1det
   // New product less the leaving one: b I 9, b Q 10, a I 11, a Q 12
   logic [31:0]        leaving_entry;
   logic [15:0]        leaving;
+  logic               delta_clk;
   logic signed [16:0] delta;
 
   assign leaving_entry = product_word_half ? product_word[63:32] : product_word[31:0];
   assign leaving       = second_component ? leaving_entry[15:0] : leaving_entry[31:16];
 
-  always_ff @(posedge clk) begin
+  // Only the four sum updates read the difference, so it is loaded in the
+  // cycle before each of them.
+  psync_clock_gate u_delta_gate (
+    .clk         (clk),
+    .enable      (|step[12:9]),
+    .test_enable (scan_en),
+    .gated_clk   (delta_clk)
+  );
+
+  always_ff @(posedge delta_clk) begin
     delta <= {result0[15], result0} - {leaving[15], leaving};
   end
 
@@ -575,6 +678,7 @@ module psync_p1det
   // ==========================================================================
 
   logic        sum_negative;
+  logic        metric_clk;
   logic [26:0] metric;
   logic [26:0] best_metric;
   logic        above_threshold;
@@ -582,10 +686,17 @@ module psync_p1det
 
   assign sum_negative = sums[3][25];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  psync_clock_gate u_metric_gate (
+    .clk         (clk),
+    .enable      (metric_update),
+    .test_enable (scan_en),
+    .gated_clk   (metric_clk)
+  );
+
+  always_ff @(posedge metric_clk or negedge rst_n) begin
     if (!rst_n) begin
       metric <= '0;
-    end else if (metric_update) begin
+    end else begin
       metric <= (metric_first ? 27'd0 : metric) + {1'b0, sums[3] ^ {26{sum_negative}}} + {26'd0, sum_negative};
     end
   end
@@ -605,6 +716,7 @@ module psync_p1det
     SEARCH_HOLD
   } search_state_t;
 
+  logic          search_clk;
   search_state_t search_state;
   logic [21:0]   sample_count;
   logic [9:0]    last_index;
@@ -619,36 +731,47 @@ module psync_p1det
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      search_state   <= SEARCH_IDLE;
-      sample_count   <= '0;
-      last_index     <= '0;
-      hold_count     <= '0;
       declaring_next <= 1'b0;
     end else begin
       declaring_next <= (search_state == SEARCH_RUN) & (new_phase == last_index);
-      if (step[16]) begin
-        sample_count <= sample_count + 22'd1;
-        case (search_state)
-          SEARCH_IDLE: begin
-            if (above_threshold) begin
-              search_state <= SEARCH_RUN;
-              last_index   <= sample_count[9:0] - 10'd1;
-            end
+    end
+  end
+
+  psync_clock_gate u_search_gate (
+    .clk         (clk),
+    .enable      (step[16]),
+    .test_enable (scan_en),
+    .gated_clk   (search_clk)
+  );
+
+  always_ff @(posedge search_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_state <= SEARCH_IDLE;
+      sample_count <= '0;
+      last_index   <= '0;
+      hold_count   <= '0;
+    end else begin
+      sample_count <= sample_count + 22'd1;
+      case (search_state)
+        SEARCH_IDLE: begin
+          if (above_threshold) begin
+            search_state <= SEARCH_RUN;
+            last_index   <= sample_count[9:0] - 10'd1;
           end
-          SEARCH_RUN: begin
-            if (declare) begin
-              search_state <= SEARCH_HOLD;
-              hold_count   <= '0;
-            end
+        end
+        SEARCH_RUN: begin
+          if (declare) begin
+            search_state <= SEARCH_HOLD;
+            hold_count   <= '0;
           end
-          default: begin
-            hold_count <= hold_count + 11'd1;
-            if (hold_count == 11'd2047) begin
-              search_state <= SEARCH_IDLE;
-            end
+        end
+        default: begin
+          hold_count <= hold_count + 11'd1;
+          if (hold_count == 11'd2047) begin
+            search_state <= SEARCH_IDLE;
           end
-        endcase
-      end
+        end
+      endcase
     end
   end
 
@@ -734,14 +857,23 @@ module psync_p1det
   end
 
   // The C-A sums are the multiplier of P = a conj(b) and shift out MSB first
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic kept_ca_clk;
+
+  psync_clock_gate u_kept_ca_gate (
+    .clk         (clk),
+    .enable      (take | (fine_state == FINE_PRODUCT)),
+    .test_enable (scan_en),
+    .gated_clk   (kept_ca_clk)
+  );
+
+  always_ff @(posedge kept_ca_clk or negedge rst_n) begin
     if (!rst_n) begin
       kept_ca_i <= '0;
       kept_ca_q <= '0;
     end else if (take) begin
       kept_ca_i <= round_sum(sums[2]);
       kept_ca_q <= round_sum(sums[3]);
-    end else if (fine_state == FINE_PRODUCT) begin
+    end else begin
       kept_ca_i <= {kept_ca_i[15:0], 1'b0};
       kept_ca_q <= {kept_ca_q[15:0], 1'b0};
     end
@@ -849,27 +981,40 @@ module psync_p1det
   // Result and frequency load
   // ==========================================================================
 
-  // freq_word changes only with a load, so it is also the copy of F
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       det_stb   <= 1'b0;
-      det_data  <= '0;
       freq_load <= 1'b0;
-      freq_word <= '0;
       det_ready <= 1'b1;
     end else begin
       det_stb   <= fine_report;
       freq_load <= fine_report & cfg_loop_en;
-      if (fine_report) begin
-        det_data <= {best_index, angle};
-      end
-      if (fine_report & cfg_loop_en) begin
-        freq_word <= freq_word + {{10{angle[15]}}, angle, 6'd0};
-      end
       if (tap_valid & declaring_next) begin
         det_ready <= 1'b0;
       end else if (freq_load | (fine_report & ~cfg_loop_en)) begin
         det_ready <= 1'b1;
+      end
+    end
+  end
+
+  // freq_word changes only with a load, so it is also the copy of F
+  logic report_clk;
+
+  psync_clock_gate u_report_gate (
+    .clk         (clk),
+    .enable      (fine_report),
+    .test_enable (scan_en),
+    .gated_clk   (report_clk)
+  );
+
+  always_ff @(posedge report_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      det_data  <= '0;
+      freq_word <= '0;
+    end else begin
+      det_data <= {best_index, angle};
+      if (cfg_loop_en) begin
+        freq_word <= freq_word + {{10{angle[15]}}, angle, 6'd0};
       end
     end
   end
