@@ -166,13 +166,20 @@ module psync_interp (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (handshake) begin
-      first_carrier <= req_data[14:0];
-      first_beats   <= req_data[22:15];
-      first_release <= req_data[23];
-      first_tag     <= req_data[27:24];
-    end
+  logic first_request_clk;
+
+  psync_clock_gate u_first_request_gate (
+    .clk         (clk),
+    .enable      (handshake),
+    .test_enable (scan_en),
+    .gated_clk   (first_request_clk)
+  );
+
+  always_ff @(posedge first_request_clk) begin
+    first_carrier <= req_data[14:0];
+    first_beats   <= req_data[22:15];
+    first_release <= req_data[23];
+    first_tag     <= req_data[27:24];
   end
 
   // Pair p stands on carrier 6p + 2. With x = k0 / 2 - 1, (k0 - 2) / 30 =
@@ -232,16 +239,23 @@ module psync_interp (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (first_valid) begin
-      second_product <= product;
-      second_folded  <= folded;
-      second_odd     <= first_carrier[0];
-      second_below   <= below;
-      second_margin  <= margin_first;
-      second_beats   <= first_beats;
-      second_release <= first_release;
-    end
+  logic second_request_clk;
+
+  psync_clock_gate u_second_request_gate (
+    .clk         (clk),
+    .enable      (first_valid),
+    .test_enable (scan_en),
+    .gated_clk   (second_request_clk)
+  );
+
+  always_ff @(posedge second_request_clk) begin
+    second_product <= product;
+    second_folded  <= folded;
+    second_odd     <= first_carrier[0];
+    second_below   <= below;
+    second_margin  <= margin_first;
+    second_beats   <= first_beats;
+    second_release <= first_release;
   end
 
   // x / 15 = (257 * product) >> 16, with the word and the next one summed in
@@ -388,16 +402,8 @@ module psync_interp (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beats_left     <= 8'd0;
-      active_release <= 1'b0;
-      active_zero    <= 1'b0;
-      active_bank    <= 5'b00001;
-      active_phase   <= 3'd0;
-      active_margin  <= 17'd0;
-      rd_enable      <= 5'd0;
-      for (int j = 0; j < 5; j++) begin
-        bank_address[j] <= 10'd0;
-      end
+      active_zero <= 1'b0;
+      rd_enable   <= 5'd0;
     end else begin
       rd_enable <= issue ? (new_enable & {5{new_lanes[0]}}) : 5'd0;
 
@@ -408,24 +414,45 @@ module psync_interp (
       end else if (flush_requests) begin
         active_zero <= 1'b1;
       end
+    end
+  end
 
-      if (start_issue) begin
-        beats_left     <= second_beats;
-        active_release <= second_release;
-        active_bank    <= start_bank;
-        active_phase   <= start_phase;
-        active_margin  <= second_margin;
-        for (int j = 0; j < 5; j++) begin
-          bank_address[j] <= start_address[j];
-        end
-      end else if (step_issue) begin
-        beats_left    <= beats_left - 8'd1;
-        active_bank   <= step_bank;
-        active_phase  <= step_phase;
-        active_margin <= active_margin - 17'd4;
-        for (int j = 0; j < 5; j++) begin
-          bank_address[j] <= bank_address[j] + {9'd0, step_carry && active_bank[j]};
-        end
+  // Issue registers
+  logic issue_clk;
+
+  psync_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beats_left     <= 8'd0;
+      active_release <= 1'b0;
+      active_bank    <= 5'b00001;
+      active_phase   <= 3'd0;
+      active_margin  <= 17'd0;
+      for (int j = 0; j < 5; j++) begin
+        bank_address[j] <= 10'd0;
+      end
+    end else if (start_issue) begin
+      beats_left     <= second_beats;
+      active_release <= second_release;
+      active_bank    <= start_bank;
+      active_phase   <= start_phase;
+      active_margin  <= second_margin;
+      for (int j = 0; j < 5; j++) begin
+        bank_address[j] <= start_address[j];
+      end
+    end else begin
+      beats_left    <= beats_left - 8'd1;
+      active_bank   <= step_bank;
+      active_phase  <= step_phase;
+      active_margin <= active_margin - 17'd4;
+      for (int j = 0; j < 5; j++) begin
+        bank_address[j] <= bank_address[j] + {9'd0, step_carry && active_bank[j]};
       end
     end
   end
@@ -465,7 +492,22 @@ module psync_interp (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issue_valid   <= 1'b0;
+      issue_valid  <= 1'b0;
+      access_valid <= 1'b0;
+      read_valid   <= 1'b0;
+    end else begin
+      issue_valid  <= issue;
+      access_valid <= issue_valid;
+      read_valid   <= access_valid;
+    end
+  end
+
+  // Issue stage, on the issue registers' gate. From here to the output each
+  // stage register loads only with a beat and holds in between. Every reader
+  // takes it only together with the valid bit of its stage, so the held
+  // values are never seen.
+  always_ff @(posedge issue_clk or negedge rst_n) begin
+    if (!rst_n) begin
       issue_last    <= 1'b0;
       issue_release <= 1'b0;
       issue_bank    <= 5'd0;
@@ -473,43 +515,70 @@ module psync_interp (
       issue_lanes   <= 4'd0;
       issue_top     <= 4'd0;
       issue_below   <= 1'b0;
-      access_valid  <= 1'b0;
-      access_last   <= 1'b0;
-      access_bank   <= 5'd0;
-      access_phase  <= 3'd0;
-      access_lanes  <= 4'd0;
-      access_top    <= 4'd0;
-      access_below  <= 1'b0;
-      read_valid    <= 1'b0;
-      read_last     <= 1'b0;
-      read_bank     <= 5'd0;
-      read_phase    <= 3'd0;
-      read_lanes    <= 4'd0;
-      read_top      <= 4'd0;
-      read_below    <= 1'b0;
     end else begin
-      issue_valid   <= issue;
       issue_last    <= new_last;
       issue_release <= new_release;
       issue_bank    <= new_bank;
       issue_phase   <= new_phase;
-      issue_lanes   <= issue ? new_lanes : 4'd0;
-      issue_top     <= issue ? new_top : 4'd0;
-      issue_below   <= issue && new_below;
-      access_valid  <= issue_valid;
-      access_last   <= issue_last;
-      access_bank   <= issue_bank;
-      access_phase  <= issue_phase;
-      access_lanes  <= issue_lanes;
-      access_top    <= issue_top;
-      access_below  <= issue_below;
-      read_valid    <= access_valid;
-      read_last     <= access_last;
-      read_bank     <= access_bank;
-      read_phase    <= access_phase;
-      read_lanes    <= access_lanes;
-      read_top      <= access_top;
-      read_below    <= access_below;
+      issue_lanes   <= new_lanes;
+      issue_top     <= new_top;
+      issue_below   <= new_below;
+    end
+  end
+
+  // Access stage
+  logic access_clk;
+
+  psync_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (issue_valid),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_last  <= 1'b0;
+      access_bank  <= 5'd0;
+      access_phase <= 3'd0;
+      access_lanes <= 4'd0;
+      access_top   <= 4'd0;
+      access_below <= 1'b0;
+    end else begin
+      access_last  <= issue_last;
+      access_bank  <= issue_bank;
+      access_phase <= issue_phase;
+      access_lanes <= issue_lanes;
+      access_top   <= issue_top;
+      access_below <= issue_below;
+    end
+  end
+
+  // Read stage
+  logic read_clk;
+
+  psync_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (access_valid),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_last  <= 1'b0;
+      read_bank  <= 5'd0;
+      read_phase <= 3'd0;
+      read_lanes <= 4'd0;
+      read_top   <= 4'd0;
+      read_below <= 1'b0;
+    end else begin
+      read_last  <= access_last;
+      read_bank  <= access_bank;
+      read_phase <= access_phase;
+      read_lanes <= access_lanes;
+      read_top   <= access_top;
+      read_below <= access_below;
     end
   end
 
@@ -610,7 +679,17 @@ module psync_interp (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Crossbar registers, loaded with read data
+  logic cross_clk;
+
+  psync_clock_gate u_cross_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (cross_clk)
+  );
+
+  always_ff @(posedge cross_clk) begin
     for (int i = 0; i < 12; i++) begin
       slot_third[i] <= slot_split[i][14:0];
       slot_rest[i]  <= slot_split[i][16:15];
@@ -676,7 +755,14 @@ module psync_interp (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cross_valid     <= 1'b0;
+      cross_valid <= 1'b0;
+    end else begin
+      cross_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge cross_clk or negedge rst_n) begin
+    if (!rst_n) begin
       cross_last      <= 1'b0;
       lane_upper      <= 4'd0;
       lane_fourth_row <= 4'd0;
@@ -688,7 +774,6 @@ module psync_interp (
         lane_upper_weight[j] <= 3'd0;
       end
     end else begin
-      cross_valid     <= read_valid;
       cross_last      <= read_last;
       lane_upper      <= lane_upper_next;
       lane_fourth_row <= lane_fourth_row_next;
@@ -768,17 +853,32 @@ module psync_interp (
     end
   end
 
+  logic scaled_clk;
+
+  psync_clock_gate u_scaled_gate (
+    .clk         (clk),
+    .enable      (cross_valid),
+    .test_enable (scan_en),
+    .gated_clk   (scaled_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scaled_valid <= 1'b0;
-      scaled_last  <= 1'b0;
     end else begin
       scaled_valid <= cross_valid;
-      scaled_last  <= cross_last;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge scaled_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scaled_last <= 1'b0;
+    end else begin
+      scaled_last <= cross_last;
+    end
+  end
+
+  always_ff @(posedge scaled_clk) begin
     for (int i = 0; i < 16; i++) begin
       scaled[i] <= scaled_next[i];
       tie[i]    <= tie_next[i];
@@ -800,7 +900,7 @@ module psync_interp (
     end
   end
 
-  logic [224:0] buffer_entry [BUFFER_DEPTH];
+  logic [BUFFER_DEPTH-1:0][224:0] buffer_entry;
   logic [224:0] buffer_head;
   logic [2:0]   buffer_read;
   logic [2:0]   buffer_write;
@@ -828,8 +928,6 @@ module psync_interp (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       est_tvalid   <= 1'b0;
-      est_tlast    <= 1'b0;
-      est_tdata    <= 224'd0;
       buffer_read  <= 3'd0;
       buffer_write <= 3'd0;
       buffer_count <= 3'd0;
@@ -837,11 +935,6 @@ module psync_interp (
     end else begin
       if (take) begin
         est_tvalid <= !buffer_empty || scaled_valid;
-      end
-      if (buffer_pop) begin
-        {est_tlast, est_tdata} <= buffer_head;
-      end else if (take && scaled_valid) begin
-        {est_tlast, est_tdata} <= beat_word;
       end
       if (buffer_pop) begin
         buffer_read <= (buffer_read == 3'(BUFFER_DEPTH - 1)) ? 3'd0 : buffer_read + 3'd1;
@@ -854,14 +947,48 @@ module psync_interp (
     end
   end
 
-  // Every beat is written at the free entry, and only a beat that the output
-  // register cannot take moves the pointer on. This keeps est_tready off the
-  // enables of the whole buffer. The credits ensure that no beat arrives
-  // while the buffer is full, so the entry written is always free.
-  always_ff @(posedge clk) begin
-    if (scaled_valid) begin
-      buffer_entry[buffer_write] <= beat_word;
+  // Output register
+  logic estimate_clk;
+
+  psync_clock_gate u_estimate_gate (
+    .clk         (clk),
+    .enable      (take && (!buffer_empty || scaled_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (estimate_clk)
+  );
+
+  always_ff @(posedge estimate_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      est_tlast <= 1'b0;
+      est_tdata <= 224'd0;
+    end else if (buffer_empty) begin
+      {est_tlast, est_tdata} <= beat_word;
+    end else begin
+      {est_tlast, est_tdata} <= buffer_head;
     end
+  end
+
+  // Buffer entries, one gate each. Only a pushed beat is written, because the
+  // free entry at the write pointer is never read before the next push. The
+  // credits ensure that no beat arrives while the buffer is full. Each entry
+  // is a register of its own block, since an array written on six clocks
+  // would read as one memory with six write clocks.
+  for (genvar i = 0; i < BUFFER_DEPTH; i++) begin : g_buffer_entry
+    logic         buffer_entry_clk;
+    logic [224:0] entry;
+
+    psync_clock_gate u_buffer_entry_gate (
+      .clk         (clk),
+      .enable      (buffer_push && (buffer_write == 3'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_entry_clk)
+    );
+
+    always_ff @(posedge buffer_entry_clk) begin
+      entry <= beat_word;
+    end
+
+    assign buffer_entry[i] = entry;
   end
 
 endmodule
