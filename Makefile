@@ -306,8 +306,8 @@ record-paths:
 	for check in recovery_slow removal_fast; do \
 	    for mode in $(RECORD_MODES); do \
 	        rows=$(RECORD_PATHS)/$${check%_*}_$${mode}_$${check#*_}.tsv; \
-	        if test -s $$rows; then tclsh scripts/path_table.tcl 3 $$rows || exit 1; \
-	        else echo "$$mode: no $${check%_*} check is constrained"; fi; echo; \
+	        test -s $$rows || { echo "record-paths: no $${check%_*} path in mode $$mode" >&2; exit 1; }; \
+	        tclsh scripts/path_table.tcl 3 $$rows || exit 1; echo; \
 	    done > $(RECORD_PATHS)/$${check%_*}.txt; \
 	done
 	@{ echo "Worst paths of the layout and extraction of the sign-off run in $(RECORD_RUN)."; \

@@ -197,13 +197,28 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Asynchronous resets
 #------------------------------------------------------------------------------
 
-# Both resets are asserted asynchronously and released through a two-flop
-# synchronizer of their own domain, so the ports carry a delay bound in
-# place of a clocked budget. The zero input delays only name each reset's
-# clock; the bound below replaces their setup and recovery checks.
-set_input_delay -clock core_clk 0.0 [get_ports rst_n]
-set_input_delay -clock ring_clk 0.0 [get_ports ring_rst_n]
-set_max_delay 9.7 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set reset_pins [get_ports {rst_n ring_rst_n}]
 
-# The release is resynchronized, so there is no hold requirement from the pins.
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# Both resets are asserted asynchronously, so the ports carry a delay bound in
+# place of a clocked budget. The bound replaces their setup and recovery
+# checks in every mode.
+set_max_delay 9.7 -ignore_clock_latency -from $reset_pins
+
+if {$mode eq "func"} {
+    # The zero input delays only name each reset's clock.
+    set_input_delay -clock core_clk 0.0 [get_ports rst_n]
+    set_input_delay -clock ring_clk 0.0 [get_ports ring_rst_n]
+
+    # Each release passes a two-flop synchronizer of its own domain, so there
+    # is no hold requirement from the pins.
+    set_false_path -hold -from $reset_pins
+} else {
+    # In scan_mode the pins drive the flops directly. The tester moves them
+    # only while both clocks stand still, at least 10 ns after the last
+    # rising edge and 10 ns before the next. Removal is timed for an edge at
+    # the mean clock arrival, earlier than the tester's, and on each clock.
+    # The bound then counts from that arrival, which covers recovery.
+    foreach clock {core_clk ring_clk} {
+        set_input_delay {*}[at_mean_arrival $clock] 0.0 -add_delay $reset_pins
+    }
+}

@@ -222,9 +222,9 @@ Its mean arrival at the ring's registers is 0.707 ns at the slow corner and
 
 ``rst_n`` is active low. It may be asserted asynchronously and is released
 through a two-flop synchronizer on ``core_clk``, so ``core_clk`` must run for
-the release to take effect. Its path from the pin is held to 9.7 ns and has
-no hold requirement. While ``rst_n`` is low every core output but
-``scan_out`` is zero, so no valid and no ready is high.
+the release to take effect. Its path from the pin is held to 9.7 ns and, in
+the functional mode, has no hold requirement. While ``rst_n`` is low every
+core output but ``scan_out`` is zero, so no valid and no ready is high.
 
 After the release the P1 detector writes zeros through its two delay lines,
 which takes 512 cycles, and ``smp_in_ready`` rises only then. The carrier
@@ -283,11 +283,10 @@ Pin trunk            4 repeaters, 1.011 ns        3 repeaters, 0.833 ns
                      (limit 1.5 ns)               (limit 1.5 ns)
 ==================== ============================ ============================
 
-The worst recovery check at the slow corner is met by +7.233 ns in the
-functional mode and by +6.909 ns in shift and capture, against the
-specification's +4.0 ns, and removal by +0.295 ns at the fast corner (run
-R11, timed on sign-off's extraction). The reset pins have no removal requirement in shift and
-capture.
+In the functional mode the worst recovery check at the slow corner is met by
++7.233 ns, against the specification's +4.0 ns, and removal by +0.295 ns at
+the fast corner (run R11, timed on sign-off's extraction). Section 5 gives
+the test modes.
 
 4.4 Programming the ring
 ------------------------
@@ -348,16 +347,32 @@ Capture      1             0            both at 25 MHz (40 ns)
 
 The chip must hold ``scan_mode`` and ``scan_en`` low in functional use. In
 ``scan_mode`` the reset synchronizers are bypassed and the reset pins drive
-the reset trees of section 4.3, so the tester must hold ``rst_n`` and
-``ring_rst_n`` high while it shifts. Every clock gate is the kit's sg13g2_slgcp_1, whose test
+the reset trees of section 4.3 directly. The tester holds ``rst_n`` and
+``ring_rst_n`` high through shift and capture. It asserts and releases a
+reset only while both clocks stand still, and keeps the least times of the
+following table at the pins (specification, section 11.3).
+
+=================================================== ==========
+Interval                                            Least time
+=================================================== ==========
+Last rising edge of either clock to a reset edge    10 ns
+Reset edge to the next rising edge of either clock  10 ns
+Reset low                                           40 ns
+=================================================== ==========
+
+Every clock gate is the kit's sg13g2_slgcp_1, whose test
 enable is driven by ``scan_en``, so every gated clock runs during shift.
-In both test modes every port has a budget of 16 ns against the 40 ns
-period. In run R11 the worst check of shift and capture is the recovery from
-``rst_n`` through its trunk, the bypass and the core reset tree, which meets
-the resets' bound of 9.7 ns by +6.909 ns at the slow corner. Hold is met by
-+0.129 ns at the fast corner, and the project's shift check moved 64 bits
-through each of the eight chains of the final layout's netlist. Outside
-shift, ``scan_out`` has no defined value.
+In both test modes every port but the reset pins has a budget of 16 ns
+against the 40 ns period, and each reset pin is timed for an edge at the mean
+clock arrival of either clock. On the layout of run R11 the worst check of
+shift and capture is the recovery from ``rst_n`` through its trunk, the
+bypass and the core reset tree, which meets the resets' bound of 9.7 ns,
+counted from that arrival, by +5.178 ns at the slow corner. Removal from the
+reset pins is met by +0.285 ns at the fast corner, at the ring's reset
+synchronizer (sign-off's timing with the constraints of this release). Hold
+is met by +0.129 ns at the fast corner, and the project's shift check moved
+64 bits through each of the eight chains of the final layout's netlist.
+Outside shift, ``scan_out`` has no defined value.
 
 6. Timing and power
 ===================

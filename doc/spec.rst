@@ -759,10 +759,14 @@ routes of the same layout give 1.34 ns. The recovery budget of
 the functional mode is the period less the uncertainty (0.3 ns), the
 recovery time (0.56 ns), the synchronizer's clock to output (0.63 ns), the
 bypass (0.39 ns) and the tree, which leaves about +5.9 ns against the
-required +4.0 ns. In shift and capture the 9.7 ns bound less the recovery
-time, the pin trunk, the bypass and the tree leaves about +5.6 ns. The
-tree's limit of 2.5 ns and the trunk's of 1.5 ns keep both above +4.0 ns
-with at least 0.7 ns to spare for the clock skew and the routed wires.
+required +4.0 ns. The tree's limit of 2.5 ns keeps it above +4.0 ns with 1.3
+ns to spare for the clock skew and the routed wires. In shift and capture
+the 9.7 ns bound counts from the mean clock arrival (section 11.3), so the
+bound less that arrival (about 1.7 ns), the recovery time, the pin trunk,
+the bypass and the tree leaves about +4.0 ns with the expected delays. There
+the trunk and the tree together must stay within about 3.0 ns, which the
+limits of the two do not ensure. The timing of every mode after each stage
+(section 11.2) holds it.
 
 The status handshake's reset from the core reset (finding F13) passes its
 own ``ring_clk`` synchronizer, its bypass and an AND gate with the ring reset
@@ -788,17 +792,61 @@ Routing            the same, on the extracted   recovery at the fast corner
                    routes
 ================== ============================ ============================
 
-The routed layout must meet the sign-off margins: func setup at
-least +1.0 ns at the slow corner, hold at least +0.10 ns on every SRAM input
-and at least zero elsewhere at the fast corner, and recovery at least +4.0
-ns at the slow corner in every mode. The reset pins carry no hold
-requirement in shift and capture, so removal is judged in the functional
-mode only. An earlier stage is held to the routed margin less the least
-gain in func setup that has been measured from that stage to the routed
-layout, so that a layout which cannot close stops early and one that can is
-not stopped. Recovery keeps +4.0 ns at every stage, because no stage after
-placement changes the trees. The measured gains are kept with the margins
-in the flow's settings.
+The routed layout must meet the sign-off margins: func setup at least +1.0
+ns at the slow corner, hold at least +0.10 ns on every SRAM input and at
+least zero elsewhere at the fast corner, and recovery at least +4.0 ns at
+the slow corner in every mode. Removal must be met in every mode, in shift
+and capture against the tester's reset edges of section 11.3. An earlier
+stage is held to the routed margin less the least gain in func setup that
+has been measured from that stage to the routed layout, so that a layout
+which cannot close stops early and one that can is not stopped. Recovery
+keeps +4.0 ns at every stage, because no stage after placement changes the
+trees. The measured gains are kept with the margins in the flow's settings.
+
+11.3 Reset pins in shift and capture
+------------------------------------
+
+In ``scan_mode`` the bypasses take ``rst_n`` and ``ring_rst_n`` past their
+synchronizers, so that a reset edge at a pin reaches the flops of both
+clocks with no clock edge between, and the tester must time it. The tester
+holds both reset pins high through shift and through every capture cycle.
+It asserts and releases a reset only while both clocks stand still, and
+keeps the times of the following table at the pins.
+
+=================================================== ==========
+Interval                                            Least time
+=================================================== ==========
+Last rising edge of either clock to a reset edge    10 ns
+Reset edge to the next rising edge of either clock  10 ns
+Reset low                                           40 ns
+=================================================== ==========
+
+The times follow from the reset paths and the clock insertion of the layout
+of run R11 at the slow corner. A release reaches the farthest core flop 2.55
+ns after ``rst_n`` (pin trunk 1.01 ns, bypass, tree 1.30 ns), while
+``core_clk`` reaches the flops 1.6 to 1.7 ns after its pin. It reaches the
+farthest ring flop, in the status handshake, 1.91 ns after ``ring_rst_n``,
+while ``ring_clk`` takes about 0.7 ns. With the recovery time (0.25 ns) and
+the setup uncertainty (0.3 ns), the release must come 1.5 ns before the next
+``core_clk`` edge and about 1.8 ns before the next ``ring_clk`` edge. The
+shortest reset paths end at the synchronizer flops, which ``rst_n`` reaches
+through its trunk alone in 0.92 ns, before ``core_clk`` arrives there at
+1.62 ns, so with the removal time and the hold uncertainty a reset edge must
+come 0.6 ns after the last clock edge. The tester's 10 ns, a quarter of the
+test cycle, covers each of these with wide margin. The low time of one test
+cycle lets the assertion reach every flop (2.6 ns at most) and the logic
+behind the cleared flops settle long before the release.
+
+The constraints of shift and capture give each reset pin an input delay of
+zero from the mean clock arrival of each clock, which places the reset edge
+about 1.7 ns (``core_clk``) or 0.7 ns (``ring_clk``) after the clock pin at
+the slow corner, earlier than the tester does. Removal is timed for that
+edge at every flop against the flop's own clock and must be met, while the
+copy launched on the other clock has no hold check, like every crossing. The
+9.7 ns bound of the reset pins stays and now counts from the mean clock
+arrival. It is shorter than the 10 ns from a release to the next clock edge,
+which reaches the flops later still, so the bound covers recovery and must
+leave the specification's +4.0 ns.
 
 12. Size
 ========

@@ -26,9 +26,11 @@
 # Recovery of the resets is held to the specification's +4.0 ns at the
 # slow corner in every mode and at every stage, since the trees are built
 # before placement repair and no later stage changes them. The least reading
-# was +6.05 ns (shift and capture after the tree). The reset pins carry no
-# hold requirement in shift and capture, which leaves removal to the
-# functional mode.
+# was +6.05 ns (shift and capture after the tree). Shift and capture now
+# count the pins' 9.7 ns bound from the mean clock arrival, and the same
+# layout reads +4.08 ns after the tree, only 0.08 ns above the margin, and
+# +5.18 ns routed. Removal from the pins keeps zero in those modes as in
+# the functional mode.
 #
 # Hold repair after the tree aims at +0.10 ns on every endpoint (the flow's
 # hold margin), and the SRAM inputs read +0.100 and +0.101 ns there, then
@@ -42,8 +44,8 @@ set ::mode_margins {
     place  hold       slow   -      -      -
     place  hold       fast   -      -      -
     place  sram_hold  fast   -      -      -
-    place  removal    slow   -      none   none
-    place  removal    fast   -      none   none
+    place  removal    slow   -      -      -
+    place  removal    fast   -      -      -
 
     cts    setup      slow   0.84   1.0    1.0
     cts    setup      fast   0.0    0.0    0.0
@@ -52,8 +54,8 @@ set ::mode_margins {
     cts    hold       slow   0.0    0.0    0.0
     cts    hold       fast   0.0    0.0    0.0
     cts    sram_hold  fast   0.10   0.10   0.10
-    cts    removal    slow   0.0    none   none
-    cts    removal    fast   0.0    none   none
+    cts    removal    slow   0.0    0.0    0.0
+    cts    removal    fast   0.0    0.0    0.0
 
     route  setup      slow   1.0    1.0    1.0
     route  setup      fast   0.0    0.0    0.0
@@ -62,6 +64,6 @@ set ::mode_margins {
     route  hold       slow   0.0    0.0    0.0
     route  hold       fast   0.0    0.0    0.0
     route  sram_hold  fast   0.10   0.10   0.10
-    route  removal    slow   0.0    none   none
-    route  removal    fast   0.0    none   none
+    route  removal    slow   0.0    0.0    0.0
+    route  removal    fast   0.0    0.0    0.0
 }

@@ -155,6 +155,14 @@ foreach end $ends {
     set launch_latency [labelled $launch {clock network delay \(\w+\)} delay]
     set input_delay    [labelled $launch {input external delay} delay]
 
+    # An input delay from a register's clock pin starts at that register's
+    # clock arrival, which a path under a delay bound prints without a
+    # latency line of its own.
+    if {[regexp {input external delay} $launch]} {
+        set input_time [labelled $launch {input external delay} time]
+        set launch_latency [expr {$input_time - $input_delay - $launch_edge}]
+    }
+
     # A path delay bound stands in place of the capture edge.
     set capture_edge [labelled $capture {clock \S+ \((?:rise|fall) edge\)} time]
     if {![regexp {clock \S+ \((?:rise|fall) edge\)} $capture]} {
