@@ -666,7 +666,7 @@ Registers          1.60 to 1.77 ns
 
 Scan is full scan with eight chains, seven on ``core_clk`` and one on
 ``ring_clk``. Clock gates are the kit's gate with a test enable
-(sg13g2_slgcp_1), driven by ``scan_en``.
+(sg13g2_slgcp_1), driven by ``scan_en`` (section 11.4).
 
 11.1 Reset trees
 ----------------
@@ -801,7 +801,9 @@ stage is held to the routed margin less the least gain in func setup that
 has been measured from that stage to the routed layout, so that a layout
 which cannot close stops early and one that can is not stopped. Recovery
 keeps +4.0 ns at every stage, because no stage after placement changes the
-trees. The measured gains are kept with the margins in the flow's settings.
+trees, except after the clock tree in shift and capture. There the
+estimated reset wires read 1.1 ns worse than the extracted ones, so that
+stage keeps +3.0 ns. The measured gains are kept with the margins in the flow's settings.
 
 11.3 Reset pins in shift and capture
 ------------------------------------
@@ -847,6 +849,79 @@ copy launched on the other clock has no hold check, like every crossing. The
 arrival. It is shorter than the 10 ns from a release to the next clock edge,
 which reaches the flops later still, so the bound covers recovery and must
 leave the specification's +4.0 ns.
+
+11.4 Clock gating
+-----------------
+
+Every register group of eight bits or more whose load condition is false in
+most cycles takes its clock from a gate of its own: the kit's latch-based
+gate with a test enable (sg13g2_slgcp_1), instantiated in the RTL through
+``psync_clock_gate`` with the group's load condition as its enable. A group
+is a register, or several registers with one load condition, and a gate
+drives up to eight registers without a buffer, so a smaller group would
+leave a leaf of the tree half empty, while a flop that holds its value with
+its clock running (3.7 uW) already pays for a shut gate (1.5 uW). Registers
+under eight bits join a larger group that shares their condition, or stay
+on the free clock. The following table gives the gates by unit.
+
+=============== ======= ============== ==================================================
+Unit            Gates   Gated flops    Enables
+=============== ======= ============== ==================================================
+Derotator       8       268 of 280     the sample handshake and the steps after it
+P1 detector     20      830 of 991     the steps of each sample, line clearing, a
+                                       detection's report
+P1 decoder      17      1,160 of 1,188 the decoder's states and the stages of a read
+P2 front end    11      579 of 616     an accepted beat, the framing, pilot and pair
+                                       stages of the symbol
+Pair store      8       437 of 455     the time in READY, a pair write, a read of each
+                                       bank in the cycle before
+Interpolator    14      2,368 of 2,401 a request handshake and the valid flags of its
+                                       pipeline stages
+Result queue    3       120 of 123     a detection or a decode result
+=============== ======= ============== ==================================================
+
+The enable is the group's own load condition, taken from registers with a
+reset or from inputs, so that it is never unknown after reset. Where a
+register loaded in every cycle but was read only after a qualifier, such as
+the front end's beat register, which took ``car_tdata`` at every edge, its
+load condition is now the qualifier; the readers see the same values. A unit
+stops entirely while it is idle, since every group's condition is then
+false: the interpolator and front end during P1, the detector and decoder
+during P2, the derotator between samples. What stays on the free clock are
+the valid flags, states and counters that drive the enables (12 to 37 bits
+a unit, 161 in the detector, whose multiplier stage loads in two thirds of
+the cycles). A gate per unit above the group gates would stop only these
+and the clock pins of the group gates, about 0.6 mW at the workload, and
+would add a second gate to every gated branch, which the insertion delay
+cannot afford.
+
+Four detector gates of registers with a non-zero reset value also open
+while the core reset is asserted, because a simulation that starts with the
+reset already low gives a register behind a shut gate no reset edge. In
+silicon the asynchronous reset acts without the clock.
+
+After global placement each gate is moved to the middle of the registers
+that it clocks. The tree builder then builds the branch behind each gate
+first, and the tree above treats the gates as sinks balanced against the
+free registers, so each gate takes the place in the tree of the leaf that it
+replaces. The gate's clock pin therefore sees the edge earlier than its
+registers by the delay of its own branch (0.2 to 0.5 ns). The enable must
+settle before that early edge, by the gate's setup time, and hold while the
+clock is high; the timer checks both at the gate's enable pin in every mode
+and at both corners, with the same margins as the registers, and
+``make check-clock`` reports the worst setup slack at a gate.
+
+In shift, ``scan_en`` opens every gate through its test enable, so every
+chain shifts whatever the enables hold. In capture ``scan_en`` is low and
+the gates follow their enables, so that the capture cycle tests the enable
+logic through the registers behind each gate. The gates' latches are not
+scan elements. Spare flops stay on the free clock so that a fix can use
+them, which ``make check-spares`` checks.
+
+The SRAM wrappers hold a macro's write enable low while the macro is off,
+since a clock edge with the write enable high costs the macro energy even
+then. The macros' clocks are not gated, because a macro that is off spends
+nothing on a clock edge.
 
 12. Size
 ========

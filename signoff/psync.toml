@@ -173,6 +173,12 @@ name  = "zero_vector_turns"
 patch = "tests/faults/zero_vector_turns.patch"
 fails = "bench:run/test=ring"
 
+# A clock gate that opens one stage early, which the workload must catch
+[[fault]]
+name  = "pair_gate_early"
+patch = "tests/faults/pair_gate_early.patch"
+fails = "bench:run/test=workload"
+
 # The project's own checks, each on one damaged input
 [[fault]]
 name    = "ring_status_unreset"
