@@ -313,10 +313,6 @@ foreach clock {core_clk ring_clk} {
 set ::env(SETUP_SLACK_MARGIN) 1.0
 repair_design_helper
 repair_timing_helper
-
-# Power recovery: cells on paths with half a nanosecond beyond that margin
-# are made smaller, down to the margin and that half.
-repair_timing -recover_power 100 -setup_margin 1.5
 detailed_placement
 check_placement -verbose
 
