@@ -215,7 +215,7 @@ $(GDS)/psync.gds: $(DEFS)/6_final.def
 #------------------------------------------------------------------------------
 
 pictures: $(PICTURES)/placed.png $(PICTURES)/routed.png $(PICTURES)/clock.png $(PICTURES)/congestion.png \
-          $(PICTURES)/spares.png
+          $(PICTURES)/spares.png $(PICTURES)/gates.png
 
 # Highlights, labels and heat maps need OpenROAD's GUI, which runs headless
 # on the offscreen platform. The congestion view routes the design again,
@@ -229,6 +229,8 @@ $(PICTURES)/routed.png: PICTURE_VIEW = wires
 $(PICTURES)/routed.png: $(DEFS)/6_final.def
 $(PICTURES)/spares.png: PICTURE_VIEW = spares
 $(PICTURES)/spares.png: $(DEFS)/6_final.def
+$(PICTURES)/gates.png: PICTURE_VIEW = gates
+$(PICTURES)/gates.png: $(DEFS)/6_final.def
 $(PICTURES)/clock.png: PICTURE_VIEW = clock
 $(PICTURES)/clock.png: $(DEFS)/6_final.def
 $(PICTURES)/congestion.png: PICTURE_VIEW = congestion

@@ -268,6 +268,54 @@ if {$view eq "spares"} {
     lappend options -display_option {{Heat Maps/Placement Density} true}
 }
 
+#------------------------------------------------------------------------------
+# Clock gates
+#------------------------------------------------------------------------------
+
+# The trunk in red, every clock gate in yellow and the nets behind the gates
+# in cyan, over the cell density.
+if {$view eq "gates"} {
+    gui::highlight_net [[[$block findBTerm core_clk] getNet] getName] 4
+    foreach inst [$block getInsts] {
+        if {[regexp {^core_clk_(trunk_[0-9]+|root|tap)$} [$inst getName]]} {
+            gui::highlight_inst [$inst getName] 4
+            gui::highlight_net [[driven_net $inst] getName] 4
+        }
+    }
+    set gates 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]} continue
+        gui::highlight_inst [$inst getName] 1
+        set net [driven_net $inst]
+        gui::highlight_net [$net getName] 2
+        # The branch behind the gate, one buffer level down
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            if {[regexp {^sg13g2_buf_} [[$load getMaster] getName]]} {
+                gui::highlight_net [[driven_net $load] getName] 2
+            }
+        }
+        incr gates
+    }
+    if {!$gates} {
+        error "save_picture: no clock gate to mark"
+    }
+    set key_x [expr {[microns [$die xMin]] + 0.72 * $width}]
+    set key_y [expr {[microns [$die yMin]] + 0.22 * [microns [$die dy]]}]
+    foreach {text color} {"trunk, root and tap" red "$gates clock gates" yellow "gated branches" cyan} {
+        gui::add_label $key_x $key_y [subst $text] "left center" $color 14
+        set key_y [expr {$key_y - 60}]
+    }
+    gui::set_heatmap Placement GridX 30
+    gui::set_heatmap Placement GridY 30
+    gui::set_heatmap Placement Alpha 30
+    gui::set_heatmap Placement ShowLegend 0
+    set pixels  1200
+    set options [concat {*}[hide Layers/* Nets/* Instances/StdCells/* Instances/Physical/* Blockages/*]]
+    lappend options -display_option {{Heat Maps/Placement Density} true}
+}
+
 if {![info exists pixels]} {
     error "save_picture: unknown view $view"
 }
