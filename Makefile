@@ -540,10 +540,12 @@ check-request-rate-selftest:
 #------------------------------------------------------------------------------
 
 # The workload run of the RTL with every register traced, joined with the
-# synthesis register record and the power report of a sign-off run, and the
-# final database's clock tree by level, gate and unit.
+# synthesis register record and the power report of a sign-off run; every
+# clock gate with its enable, registers and enable duty from that run's
+# activity; and the final database's clock tree by level, gate and unit.
 POWER_DIR    ?= $(CHECKS)/power
 POWER_REPORT ?= $(SIGNOFF_OUT)/power/instances.tsv
+POWER_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
 POWER_ODB    ?= $(RESULTS)/6_final.odb
 
 .PHONY: power-analysis
@@ -557,6 +559,8 @@ power-analysis: $(BUILD)/synth/psync.v | $(SRAM_VIEWS)
 	python3 scripts/power_groups.py $(POWER_DIR)/workload.vcd $(BUILD)/synth/registers.tsv $(POWER_REPORT) \
 	    $(POWER_DIR)/register_groups.tsv
 	rm -f $(POWER_DIR)/workload.vcd
+	python3 scripts/clock_gates.py $(BUILD)/synth/registers.tsv $(POWER_ACTIVITY) $(POWER_DIR)/clock_gates.tsv \
+	    $(RTL_FILES)
 	CLOCK_ODB=$(POWER_ODB) CLOCK_CELLS=$(POWER_DIR)/clock_cells.tsv $(PNR_CMD) scripts/clock_cells.tcl \
 	    > $(POWER_DIR)/clock_cells.log 2>&1 || { tail -n 20 $(POWER_DIR)/clock_cells.log; exit 1; }
 	grep "^clock_cells:" $(POWER_DIR)/clock_cells.log
