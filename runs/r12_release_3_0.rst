@@ -190,3 +190,79 @@ the workload to 27 to 32 mW against the target of 31.3 mW; the upper end
 assumes enables wider than the load shares. No function needs to go. Row 4
 is judged on the first gated layout, by what stays on the free tree, and
 row 7 is dropped.
+
+2. Changes
+==========
+
+2.1 Clock gates
+---------------
+
+Every register group of eight bits or more that loads in a minority of the
+cycles now takes its clock from a gate on its own load condition,
+instantiated in the RTL (specification, section 11.4). Synthesis was tried
+first with its own gate inference on the whole design: it gated 79 bits, all
+in the register ring, because registers that are kept by name keep their
+enable multiplexers. The gates are therefore written into the RTL, 74 new
+ones beside the seven of release 2.0.
+
+=============== ========= ============== =====================================
+Unit            Gates     Gated flops    Left on the free clock
+=============== ========= ============== =====================================
+Derotator       8 new     268 of 280     flow control, step counter
+P1 detector     14 new    830 of 991     step decoding, multiplier stage
+                (20)                     (loads in two thirds of the cycles),
+                                         sine and cosine tables, flags
+P1 decoder      16 new    1,160 of 1,188 state and one-bit stage flags
+                (17)
+P2 front end    11 new    579 of 616     handshake, claims, stage flags
+Pair store      8 new     437 of 455     state, flags, the read flags
+Interpolator    14 new    2,368 of 2,401 valid flags, pointers, credits
+Result queue    3 new     120 of 123     valid flags, p1_stb
+=============== ========= ============== =====================================
+
+Where a register loaded at every edge but was read only after a qualifier,
+it now loads with the qualifier: the front end's beat register (it took
+``car_tdata`` at every edge, 112 bits), the derotator's operands and
+products, the detector's tap sample and delta, the decoder's carrier and
+read stages, the interpolator's pipeline stages and output buffer, and the
+store's write copy and timer. Each case was checked by reading every reader
+of the register, and the locked testbench passes bit-exact with the same
+cycle figures. The interpolator's output buffer is now six registers with a
+gate each in place of one array, since the mutant prover could not map an
+array written from six clocks. Four detector gates with non-zero reset
+values open while the core reset is asserted.
+
+A gate per unit above the group gates was assessed for each unit and not
+built. Every group gate of a unit is shut while the unit is idle, so such a
+gate would stop only the free registers that drive the enables (12 to 161
+per unit) and the clock pins of the group gates: about 0.1 to 0.2 mW per
+unit by the fitted flop power, 0.6 mW in all, against a second gate in
+series on every gated branch, at a time when the insertion delay has 0.6 ns
+left to its limit.
+
+2.2 SRAM write enables
+----------------------
+
+The SRAM wrappers hold the write enable low while the macro is off. The
+store's banks had held it high in 88% of the cycles, at 0.50 pJ an edge by
+the kit's view (section 1.4).
+
+2.3 Flow
+--------
+
+After global placement each gate moves to the middle of the registers that
+it clocks (``flow/gate_place.tcl``). The flow's tree stage already built
+the branches behind gates first and balanced the tree above against them,
+and did so for the 81 gates without a change. Power recovery by timing
+repair after the tree was tried at setup margins of 1.5 ns and 1.0 ns on the
+gated layout's tree database and resized, removed or inserted no cell at
+either, so the step was taken out again:
+
+.. code-block:: text
+
+       Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS
+        final |       0 |       0 |        0 |      0 |     0 |    +0.0% |    1.064
+
+The clock check reports the worst enable slack at a gate, the spare check
+fails a spare flop behind a gate, and ``make power-analysis`` lists every
+gate with its enable, registers and measured enable duty.
