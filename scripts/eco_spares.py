@@ -60,6 +60,7 @@ EXPANSION = {
              ('nand2', {'A': '#1', 'B': 'D'}), ('inv', {'A': '#2'})],
     'or2': [('nor2', {'A': 'A', 'B': 'B'}), ('inv', {'A': '#0'})],
     'or3': [('nor3', {'A': 'A', 'B': 'B', 'C': 'C'}), ('inv', {'A': '#0'})],
+    'or4': [('nor4', {'A': 'A', 'B': 'B', 'C': 'C', 'D': 'D'}), ('inv', {'A': '#0'})],
     'nand4': [('nand3', {'A': 'A', 'B': 'B', 'C': 'C'}), ('inv', {'A': '#0'}),
               ('nand2', {'A': '#1', 'B': 'D'})],
     'nor4': [('nor3', {'A': 'A', 'B': 'B', 'C': 'C'}), ('inv', {'A': '#0'}),
@@ -69,7 +70,7 @@ EXPANSION = {
     'nor2b': [('inv', {'A': 'B_N'}), ('nor2', {'A': 'A', 'B': '#0'})],
 }
 
-OUTPUT_PIN = {'inv': 'Y', 'nand2': 'Y', 'nand3': 'Y', 'nor2': 'Y', 'nor3': 'Y'}
+OUTPUT_PIN = {'inv': 'Y', 'nand2': 'Y', 'nand3': 'Y', 'nor2': 'Y', 'nor3': 'Y', 'nor4': 'Y'}
 
 
 def function(master):
