@@ -74,11 +74,14 @@ global_route -start_incremental
 # Cells and nets of the layout
 #------------------------------------------------------------------------------
 
-# Registers by their names without the synthesis suffix
+# Registers by their names without the synthesis suffix, and clock gates,
+# whose enable pins can bound a cone as a register's input does
 set registers [dict create]
 foreach inst [$block getInsts] {
     if {[regexp {^(.*)\$_[A-Z0-9_]+_$} [$inst getName] -> base]} {
         dict set registers [string map {\\ ""} $base] $inst
+    } elseif {[regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]} {
+        dict set registers [string map {\\ ""} [$inst getName]] $inst
     }
 }
 
