@@ -563,6 +563,8 @@ foreach net [lsort -unique $changed_nets] {
             lappend new_loads $iterm
         }
     }
+    # A net that had as many loads before the change is left as it was.
+    if {![llength $new_loads]} continue
     set points [lmap iterm $new_loads { place_of [$iterm getInst] }]
     set x0 [expr {([join [lmap point $points { lindex $point 0 }] +]) / [llength $points]}]
     set y0 [expr {([join [lmap point $points { lindex $point 1 }] +]) / [llength $points]}]
@@ -592,7 +594,14 @@ dict for {name purpose} $used_spares {
 
 set failures {}
 foreach net [lsort -unique $changed_nets] {
-    if {[input_loads $net] > $max_fanout} {
+    set before [expr {[dict exists $pins_before [$net getName]] ? [dict get $pins_before [$net getName]] : {}}]
+    set gained 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]] ni $before} {
+            set gained 1
+        }
+    }
+    if {[input_loads $net] > $max_fanout && $gained} {
         lappend failures "net [$net getName] has [input_loads $net] loads, over the limit of $max_fanout"
     }
 }
