@@ -566,8 +566,8 @@ foreach net [lsort -unique $changed_nets] {
     # A net that had as many loads before the change is left as it was.
     if {![llength $new_loads]} continue
     set points [lmap iterm $new_loads { place_of [$iterm getInst] }]
-    set x0 [expr {([join [lmap point $points { lindex $point 0 }] +]) / [llength $points]}]
-    set y0 [expr {([join [lmap point $points { lindex $point 1 }] +]) / [llength $points]}]
+    set x0 [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+    set y0 [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
     set buffer [free_spare sg13g2_buf_* $x0 $y0]
     if {$buffer eq ""} {
         error "eco: no free spare buffer to split [$net getName]"
