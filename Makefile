@@ -853,15 +853,15 @@ check-views:
 	tclsh scripts/compare_views.tcl $(VIEWS_CHECK) > $(VIEWS_CHECK)/compare.txt 2>&1; status=$$?; \
 	cat $(VIEWS_CHECK)/compare.txt; grep -q "^ABSTRACT PASS" $(VIEWS_CHECK)/abstract.log && test $$status -eq 0
 
-# Pins of the release abstract that differ from release 1.0's, for the chip
-RELEASE_1_0 := 5d6327b7bf1b990ca052c38c266f15c0fcf76f29
+# Pins of the release abstract that differ from release 2.0's, for the chip
+RELEASE_2_0 := 5d11089e13e7e1959f7a3c68dae34911785b64c7
 
 .PHONY: lef-differences
 
 lef-differences: $(RELEASE)/psync.lef
 	mkdir -p $(CHECKS)
-	git show $(RELEASE_1_0):release/psync.lef > $(CHECKS)/psync_1.0.lef
-	python3 scripts/lef_differences.py $(CHECKS)/psync_1.0.lef $< "release 1.0" "release 2.0" \
+	git show $(RELEASE_2_0):release/psync.lef > $(CHECKS)/psync_2.0.lef
+	python3 scripts/lef_differences.py $(CHECKS)/psync_2.0.lef $< "release 2.0" "release 3.0" \
 	    > $(RELEASE)/psync_lef_differences.tsv
 	awk -F'\t' '!/^#/ {print $$2}' $(RELEASE)/psync_lef_differences.tsv | sort | uniq -c
 
