@@ -542,7 +542,8 @@ check-request-rate-selftest:
 # The workload run of the RTL with every register traced, joined with the
 # synthesis register record and the power report of a sign-off run; every
 # clock gate with its enable, registers and enable duty from that run's
-# activity; and the final database's clock tree by level, gate and unit.
+# activity; the SRAMs' power from their access counts; and the final
+# database's clock tree by level, gate and unit.
 POWER_DIR    ?= $(CHECKS)/power
 POWER_REPORT ?= $(SIGNOFF_OUT)/power/instances.tsv
 POWER_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
@@ -561,6 +562,9 @@ power-analysis: $(BUILD)/synth/psync.v | $(SRAM_VIEWS)
 	rm -f $(POWER_DIR)/workload.vcd
 	python3 scripts/clock_gates.py $(BUILD)/synth/registers.tsv $(POWER_ACTIVITY) $(POWER_DIR)/clock_gates.tsv \
 	    $(RTL_FILES)
+	python3 scripts/sram_access_power.py $(POWER_ACTIVITY) $(POWER_REPORT) 9.708 \
+	    $(filter %_typ_1p20V_25C.lib,$(SRAM_VIEWS)) > $(POWER_DIR)/sram_access.tsv
+	tail -n 1 $(POWER_DIR)/sram_access.tsv
 	CLOCK_ODB=$(POWER_ODB) CLOCK_CELLS=$(POWER_DIR)/clock_cells.tsv $(PNR_CMD) scripts/clock_cells.tcl \
 	    > $(POWER_DIR)/clock_cells.log 2>&1 || { tail -n 20 $(POWER_DIR)/clock_cells.log; exit 1; }
 	grep "^clock_cells:" $(POWER_DIR)/clock_cells.log
