@@ -5,16 +5,16 @@ psync,bench_req_latency_cycles,10
 psync,cell_area_um2,850313
 psync,core_area_um2,5.44041e+06
 psync,die_area_um2,5.54207e+06
-psync,excepted_endpoints,10502
+psync,excepted_endpoints,15684
 psync,exceptions,12
-psync,hold_slack_ns,0.128815
+psync,hold_slack_ns,0.122931
 psync,max_delays_ns,9.7
 psync,period_ns,9.708
-psync,power_mw,44.7895
-psync,setup_slack_ns,1.11571
-psync,synth_cells,42643
-psync,timed_endpoints,48465
-psync,wire_length_um,2.80672e+06
+psync,power_mw,16.5504
+psync,setup_slack_ns,1.04875
+psync,synth_cells,37488
+psync,timed_endpoints,48726
+psync,wire_length_um,2.62462e+06
 psync-eco1,bench_p1_decode_cycles,8819
 psync-eco1,bench_p2_symbol_cycles,6961
 psync-eco1,bench_req_latency_cycles,10
@@ -53,13 +53,13 @@ psync-metal,bench_req_latency_cycles,10
 psync-metal,cell_area_um2,854849
 psync-metal,core_area_um2,5.44041e+06
 psync-metal,die_area_um2,5.54207e+06
-psync-metal,excepted_endpoints,10502
+psync-metal,excepted_endpoints,15684
 psync-metal,exceptions,12
-psync-metal,hold_slack_ns,0.120591
+psync-metal,hold_slack_ns,0.135383
 psync-metal,max_delays_ns,9.7
 psync-metal,period_ns,9.708
-psync-metal,power_mw,44.8642
-psync-metal,setup_slack_ns,1.39352
-psync-metal,synth_cells,42643
-psync-metal,timed_endpoints,48456
-psync-metal,wire_length_um,2.7643e+06
+psync-metal,power_mw,16.2755
+psync-metal,setup_slack_ns,1.22618
+psync-metal,synth_cells,37488
+psync-metal,timed_endpoints,48681
+psync-metal,wire_length_um,2.67958e+06
