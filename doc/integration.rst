@@ -30,15 +30,15 @@ Outline            2,627.52 x 2,109.24 um       5,542,070 um2
 Core               2,607.36 x 2,086.56 um       lower left corner at (10.08, 11.34)
 Rows               552 rows of 3.78 um          5,432 sites of 0.48 um
 SRAMs              eight                        three 512x64 and five 1024x64
-Logic cells        40,526                       run R11, synthesis netlist
-Placed cells       54,179                       run R11
-Spare cells        1,726 and 604 ties           run R11, section 10
-Cell area          850,313 um2                  run R11, SRAMs excluded
+Logic cells        35,964                       run R12, synthesis netlist
+Placed cells       50,418                       run R12
+Spare cells        1,666 and 583 ties           run R12, section 10
+Cell area          846,813 um2                  run R12, SRAMs excluded
 ================== ============================ ======================================
 
 The logic cells are counted in the synthesis netlist without buffers and tie
-cells, as the sign-off command counts them. The spare cells are 1,634 gates
-and 92 flops.
+cells, as the sign-off command counts them. The spare cells are 1,577 gates
+and 89 flops.
 
 The strip of about 10 um between the core and the outline holds no cells.
 The pins lie on the outline itself.
@@ -72,26 +72,27 @@ north rows of SRAMs. The ring range includes ``ring_clk`` and ``ring_rst_n``.
 The function of each port is given in the Puckerbrush-PSYNC interface,
 section 1.
 
-Release 2.0 keeps every pin of release 1.0, with the same name, layer and
-shape, and the outline of release 1.0, so a top built against the release
-1.0 abstract needs no change. The abstracts differ only in the antenna areas
-of 233 pins, which depend on the cells behind the pins. The changes are
-summarized in the following table.
+Release 3.0 keeps every pin of release 2.0, which kept those of release
+1.0, with the same name, layer and shape, and the same outline, so a top
+built against the release 2.0 abstract needs no change of place or route.
+The abstracts differ only in the antenna areas of 268 pins, which depend on
+the cells behind the pins. The changes against release 2.0 are summarized
+in the following table.
 
 ================== ========================= ===== =================================================
 Field              Pins                      Count Interfaces
 ================== ========================= ===== =================================================
-ANTENNAGATEAREA    inputs                    83    ``car_tdata``, ``car_tuser``, ``smp_in_data``,
-                                                   ``smp_in_valid``, ``est_tready``, ``ring_upd``,
-                                                   ``scan_en``, ``scan_in``
-ANTENNADIFFAREA    outputs                   150   ``est_tdata``, ``est_tvalid``, ``p1_data``,
-                                                   ``smp_out_data``, ``smp_out_valid``,
-                                                   ``ring_sdo``, ``scan_out``
+ANTENNAGATEAREA    inputs                    112   ``car_tdata``, ``car_tuser``, ``smp_in_data``,
+                                                   ``est_tready``, ``ring_upd``, ``scan_en``,
+                                                   ``scan_in``
+ANTENNADIFFAREA    outputs                   156   ``est_tdata``, ``est_tlast``, ``est_tvalid``,
+                                                   ``p1_data``, ``req_ready``, ``smp_out_data``,
+                                                   ``smp_out_valid``
 ================== ========================= ===== =================================================
 
 The hand-off file ``psync_lef_differences.tsv`` gives each changed pin with
-its release 1.0 and release 2.0 value. The chip's antenna check of the wires
-to these pins must use the release 2.0 values.
+its release 2.0 and release 3.0 value. The chip's antenna check of the wires
+to these pins must use the release 3.0 values.
 
 1.3 Keep-out
 ------------
@@ -152,10 +153,10 @@ following table.
 ============================ ============ ============================
 Figure                       Value        Source
 ============================ ============ ============================
-Workload power               44.8 mW      run R11, typical corner
-Supply current               about 37 mA  run R11, at 1.2 V
-Static drop on VDD           0.182 %      run R11, 2.18 mV
-Static drop on VSS           0.184 %      run R11, 2.21 mV
+Workload power               16.55 mW     run R12, typical corner
+Supply current               about 14 mA  run R12, at 1.2 V
+Static drop on VDD           0.181 %      run R12, 2.17 mV
+Static drop on VSS           0.183 %      run R12, 2.20 mV
 Limit of the specification   3 %          per rail
 ============================ ============ ============================
 
@@ -185,21 +186,23 @@ The delays from the pin at the slow corner are given in the following table.
 =============================================== ================== ======= ==================================
 Figure                                          Value              Limit   Source
 =============================================== ================== ======= ==================================
-Mean clock arrival at the registers             1.649 ns                   run R11, sign-off
-Skew at the registers                           0.200 ns           0.6 ns  run R11, sign-off
-Registers on port paths, spread about the mean  0.116 ns                   run R11, sign-off port skew
-Largest insertion delay                         1.684 ns           2.7 ns  run R11, clock check
-Skew with the SRAM clock pins                   0.296 ns           0.6 ns  run R11, clock check
-SRAM clock pins ahead of their read registers   0.149 to 0.292 ns  0.4 ns  run R11, clock check
+Mean clock arrival at the registers             1.984 ns                   run R12, sign-off
+Skew at the registers                           0.271 ns           0.6 ns  run R12, sign-off
+Registers on port paths, spread about the mean  0.140 ns                   run R12, sign-off port skew
+Largest insertion delay                         2.103 ns           2.7 ns  run R12, clock check
+Skew with the SRAM clock pins                   0.492 ns           0.6 ns  run R12, clock check
+SRAM clock pins ahead of their read registers   0.134 to 0.378 ns  0.4 ns  run R12, clock check
 =============================================== ================== ======= ==================================
 
 Every port budget counts from the mean clock arrival at the block's
 registers, not from the pin. The chip's tree must therefore treat the
 ``core_clk`` pin as a sink with the block's latency, and balance the chip
 registers that exchange data with the block against the mean arrival of
-1.649 ns at the slow corner and 0.733 ns at the fast corner (run R11). The
-clock check reads the flow's final extraction of the layout of run R11, and
-its tree includes the spare flops of section 10. The block was timed with
+1.984 ns at the slow corner and 0.877 ns at the fast corner (run R12;
+release 2.0 had 1.649 and 0.733 ns, and the clock gates of section 3.3 add
+the difference). The clock check reads the flow's final extraction of the
+layout of run R12, and its tree includes the gated branches and the spare
+flops of section 10. The block was timed with
 an sg13g2_buf_4 driving ``core_clk``, as on every input.
 
 3.2 ring_clk
@@ -211,8 +214,24 @@ near that edge. The chip need not balance it against ``core_clk``. Its port
 budgets count from its own mean arrival at the ring's registers. The
 configuration and status cross between the clocks by four-phase handshakes
 through two-flop synchronizers, and each crossing path is held to 9.7 ns.
-Its mean arrival at the ring's registers is 0.707 ns at the slow corner and
-0.324 ns at the fast corner (run R11, sign-off).
+Its mean arrival at the ring's registers is 0.709 ns at the slow corner and
+0.306 ns at the fast corner (run R12, sign-off).
+
+3.3 Clock gates
+---------------
+
+81 clock gates lie inside the block, each the kit's latch-based gate with a
+test enable (sg13g2_slgcp_1) in front of one register group, and 5,762 of
+the 6,247 logic flops take their clock from one of them (specification,
+section 11.4). They are placed among their registers, and their branches
+are balanced with the free registers, so the chip sees them only in the
+block's insertion delay and its mean arrival above. Each gate's enable is
+timed against the gate's own clock, which arrives earlier than the
+registers behind it. The worst enable has 1.600 ns of setup slack at the
+slow corner, on the interpolator's output buffer, whose enable comes from
+``est_tready``; its budget is that of every input port (section 6.1). The
+list of gates with their enables, registers and enable duty on the workload
+is written by ``make power-analysis``.
 
 4. Resets and start-up
 ======================
@@ -268,24 +287,24 @@ flow to a fixed plan ahead of the clock tree and timing repair
 second flop of the synchronizer and enters the tree through a bypass
 multiplexer. In ``scan_mode`` the bypass selects the reset pin, which reaches
 it over a trunk of repeaters, so shift and capture use the same tree. The
-trees as built in run R11 are given in the following table, with delays at
+trees as built in run R12 are given in the following table, with delays at
 the slow corner on the flow's extraction of the routed layout.
 
 ==================== ============================ ============================
 Item                 ``rst_n``                    ``ring_rst_n``
 ==================== ============================ ============================
 Synchronizer         ``u_core_reset_sync``        ``u_ring.u_ring_reset_sync``
-Loads                2,442                        96
+Loads                2,461                        96
 Levels               7                            3
 Fanout per level     2, 2, 2, 2, 4, 8, 8          2, 8, 8
-Farthest load        1.301 ns (limit 2.5 ns)      0.632 ns (limit 1.0 ns)
-Pin trunk            4 repeaters, 1.011 ns        3 repeaters, 0.833 ns
+Farthest load        1.258 ns (limit 2.5 ns)      0.648 ns (limit 1.0 ns)
+Pin trunk            4 repeaters, 1.137 ns        3 repeaters, 0.816 ns
                      (limit 1.5 ns)               (limit 1.5 ns)
 ==================== ============================ ============================
 
 In the functional mode the worst recovery check at the slow corner is met by
-+7.233 ns, against the specification's +4.0 ns, and removal by +0.295 ns at
-the fast corner (run R11, timed on sign-off's extraction). Section 5 gives
++7.246 ns, against the specification's +4.0 ns, and removal by +0.292 ns at
+the fast corner (run R12, timed on sign-off's extraction). Section 5 gives
 the test modes.
 
 4.4 Programming the ring
@@ -326,14 +345,14 @@ stage of a synchronizer. The chains are listed in the following table.
 ====== ========== =============== ================ ====================================== =====
 Chain  Clock      Input           Output           Flops                                  Count
 ====== ========== =============== ================ ====================================== =====
-0      core_clk   ``scan_in[0]``  ``scan_out[0]``  westmost stripe of core_clk flops      885
-1 to 5 core_clk   ``scan_in[i]``  ``scan_out[i]``  stripes 1 to 5, west to east           885
-6      core_clk   ``scan_in[6]``  ``scan_out[6]``  eastmost stripe, the remainder         884
+0      core_clk   ``scan_in[0]``  ``scan_out[0]``  westmost stripe of core_clk flops      886
+1 to 5 core_clk   ``scan_in[i]``  ``scan_out[i]``  stripes 1 to 5, west to east           886
+6      core_clk   ``scan_in[6]``  ``scan_out[6]``  eastmost stripe, the remainder         880
 7      ring_clk   ``scan_in[7]``  ``scan_out[7]``  every ring_clk flop                    140
 ====== ========== =============== ================ ====================================== =====
 
-The counts are those of the layout of run R11, as the project's shift check
-printed them. They include the spare flops of section 10, 84 on ``core_clk``
+The counts are those of the layout of run R12, as the project's shift check
+printed them. They include the spare flops of section 10, 81 on ``core_clk``
 spread over chains 0 to 6 by place and 8 on ``ring_clk`` in chain 7. The
 modes are set by two pins, as the following table gives.
 
@@ -361,17 +380,23 @@ Reset low                                           40 ns
 =================================================== ==========
 
 Every clock gate is the kit's sg13g2_slgcp_1, whose test
-enable is driven by ``scan_en``, so every gated clock runs during shift.
+enable is driven by ``scan_en``, so every gated clock runs during shift
+whatever the enables hold. In capture ``scan_en`` is low and each gate
+follows its functional enable, so a capture cycle clocks only the groups
+whose enables the pattern sets, and tests the enable logic through the
+registers behind each gate. The gates' latches are not in the chains, and
+``scan_mode`` does not act on the gates.
+
 In both test modes every port but the reset pins has a budget of 16 ns
 against the 40 ns period, and each reset pin is timed for an edge at the mean
-clock arrival of either clock. On the layout of run R11 the worst check of
+clock arrival of either clock. On the layout of run R12 the worst check of
 shift and capture is the recovery from ``rst_n`` through its trunk, the
 bypass and the core reset tree, which meets the resets' bound of 9.7 ns,
-counted from that arrival, by +5.178 ns at the slow corner. Removal from the
-reset pins is met by +0.285 ns at the fast corner, at the ring's reset
-synchronizer (sign-off's timing with the constraints of this release). Hold
-is met by +0.129 ns at the fast corner, and the project's shift check moved
-64 bits through each of the eight chains of the final layout's netlist.
+counted from that arrival, by +4.773 ns at the slow corner. Removal from the
+reset pins is met by +0.281 ns at the fast corner, at the ring's reset
+synchronizer. Hold is met by +0.123 ns at the fast corner, and the
+project's shift check moved 64 bits through each of the eight chains of the
+final layout's netlist, the gated registers included.
 Outside shift, ``scan_out`` has no defined value.
 
 6. Timing and power
@@ -407,10 +432,10 @@ period with 0.3 ns of setup uncertainty. Those of the ring, and of
 change from the clock edge at the block's registers on, and an output changes
 no earlier than that edge. The resets have no budget but a bound of 9.7 ns
 from the pin. Every input was timed with an sg13g2_buf_4 driving it and every
-output with a load of 15 fF. At these budgets run R11 met setup by
-+1.116 ns at the slow corner, on an SRAM read path inside the block, and
-hold by +0.129 ns at the fast corner, on the input ``car_tdata[23]``. The
-worst output met its budget by +2.060 ns (``scan_out[5]``). The slack of
+output with a load of 15 fF. At these budgets run R12 met setup by
++1.049 ns at the slow corner, on an SRAM read path inside the block, and
+hold by +0.123 ns at the fast corner, at an address pin of the decoder's
+SRAM. The worst output met its budget by +2.325 ns (``req_ready``). The slack of
 each interface is given in section 6.2.
 
 6.2 Timing models
@@ -431,7 +456,7 @@ count from the block's reference register, whose clock arrival is given
 after the table. The gap is the widest difference of any port, model less
 block. It leaves out the clock path that the block shares with the reference
 register, which a model cannot carry. The figures come from the layout and
-the hand-off views of run R11. From release 1.1 on, the models also carry a
+the hand-off views of run R12. From release 1.1 on, the models also carry a
 setup arc of ``rst_n`` against ``ring_clk``, from the ring's reset
 synchronizer of the status handshake. ``rst_n`` is asynchronous to both
 clocks, and the block holds its path to 9.7 ns.
@@ -439,48 +464,79 @@ clocks, and the block holds its path to 9.7 ns.
 =============== ====== ===== ================= ================= ================= ================= =======
 Interface       Corner Ports Input setup       Input hold        Output setup      Output hold       Gap ns
 =============== ====== ===== ================= ================= ================= ================= =======
-Samples         slow   52    2.805 / 2.800     0.349 / 0.354     2.901 / 2.946     0.624 / 0.658     -0.007
-Samples         fast   52    4.471 / 4.468     0.138 / 0.142     4.212 / 4.245     0.187 / 0.212     -0.005
-FFT carriers    slow   123   1.894 / 1.889     0.504 / 0.509     2.822 / 2.941     1.012 / 1.119     -0.007
-FFT carriers    fast   123   3.567 / 3.563     0.125 / 0.129     3.862 / 3.884     0.340 / 0.354     -0.005
-Requests        slow   34    2.396 / 2.390     1.103 / 1.109     2.509 / 2.643     1.687 / 1.809     -0.006
-Requests        fast   34    4.338 / 4.334     0.355 / 0.359     4.083 / 4.105     0.576 / 0.589     -0.004
-Estimates       slow   227   1.672 / 1.667     0.625 / 0.631     2.846 / 2.922     0.405 / 0.469     -0.007
-Estimates       fast   227   4.065 / 4.061     0.199 / 0.203     4.226 / 4.248     0.130 / 0.144     -0.005
-P1 results      slow   41    -                 -                 3.214 / 3.259     0.611 / 0.644     -0.007
-P1 results      fast   41    -                 -                 4.025 / 4.067     0.183 / 0.218     -0.005
-Register ring   slow   4     20.209 / 20.207   0.949 / 0.950     22.221 / 22.282   1.066 / 1.122     -0.002
-Register ring   fast   4     22.385 / 22.384   0.312 / 0.313     23.146 / 23.169   0.357 / 0.377     -0.001
-Scan            slow   18    2.576 / 2.571     0.516 / 0.522     1.888 / 1.963     0.673 / 0.706     -0.007
-Scan            fast   18    3.803 / 3.799     0.146 / 0.151     3.559 / 3.580     0.211 / 0.246     -0.005
+Samples         slow   52    2.843 / 2.838     0.540 / 0.546     3.075 / 3.122     0.523 / 0.558     -0.007
+Samples         fast   52    4.465 / 4.461     0.187 / 0.191     4.266 / 4.289     0.176 / 0.191     -0.005
+FFT carriers    slow   123   2.055 / 2.050     0.470 / 0.474     2.612 / 2.691     1.121 / 1.188     -0.007
+FFT carriers    fast   123   3.569 / 3.566     0.144 / 0.147     3.818 / 3.856     0.348 / 0.378     -0.005
+Requests        slow   34    2.350 / 2.345     0.949 / 0.954     2.246 / 2.325     1.797 / 1.865     -0.007
+Requests        fast   34    4.318 / 4.315     0.291 / 0.295     4.048 / 4.086     0.555 / 0.585     -0.005
+Estimates       slow   227   1.373 / 1.368     0.539 / 0.544     3.265 / 3.397     0.443 / 0.563     -0.009
+Estimates       fast   227   3.957 / 3.953     0.214 / 0.217     4.365 / 4.415     0.141 / 0.182     -0.005
+P1 results      slow   41    -                 -                 3.223 / 3.270     0.588 / 0.623     -0.007
+P1 results      fast   41    -                 -                 3.995 / 4.018     0.183 / 0.198     -0.005
+Register ring   slow   4     19.309 / 19.293   0.924 / 0.941     21.964 / 22.055   1.253 / 1.308     -0.020
+Register ring   fast   4     22.035 / 22.025   0.298 / 0.310     23.069 / 23.100   0.421 / 0.429     -0.012
+Scan            slow   18    2.913 / 2.908     0.515 / 0.521     2.306 / 2.413     0.644 / 0.679     -0.020
+Scan            fast   18    3.921 / 3.917     0.163 / 0.167     3.697 / 3.746     0.216 / 0.231     -0.012
 =============== ====== ===== ================= ================= ================= ================= =======
 
-The reference register of ``core_clk`` sees the clock 1.566 ns (early) to
-1.731 ns (late) after the pin at the slow corner and 0.697 to 0.770 ns at the
-fast corner, and that of ``ring_clk`` 0.672 to 0.742 ns and 0.308 to
-0.340 ns. Every model lies within 3% or 25 ps of the block at every port.
+The reference register of ``core_clk`` sees the clock 1.885 ns (early) to
+2.083 ns (late) after the pin at the slow corner and 0.834 to 0.921 ns at the
+fast corner, and that of ``ring_clk`` 0.673 to 0.744 ns and 0.291 to
+0.321 ns. Every model lies within 3% or 25 ps of the block at every port.
 Both models are read by the static timer and by synthesis with 503 port bits
 each.
 
-6.3 Power
----------
+6.3 Power and activity
+----------------------
 
 The sign-off command ran the testbench's workload on the final netlist at
-103 MHz, with extracted parasitics at the typical corner. The figures are
-given in the following table.
+103 MHz, with extracted parasitics at the typical corner. The workload lasts
+59,922 ``core_clk`` cycles and holds 5,048 samples, one P1 detection and one
+decode, one 32K P2 symbol of 6,961 beats and 109 requests with 6,976
+estimate beats, with ``ring_clk`` running throughout. The figures are given
+in the following table.
 
 ============================ ================================= ============
 Figure                       Value                             Run
 ============================ ================================= ============
-Workload power               44.8 mW                           R11
-Leakage, typical corner      15.7 uW                           R11
-Leakage, slow corner         80.5 uW                           R11 model
-Leakage, fast corner         36.3 uW                           R11 model
+Workload power               16.55 mW (release 2.0: 44.79 mW)  R12
+Sequential                   5.86 mW                           R12
+Clock tree and gates         4.64 mW                           R12
+SRAMs                        2.93 mW, see below                R12
+Combinational                3.12 mW                           R12
+Leakage, typical corner      16.5 uW                           R12
+Leakage, slow corner         85.5 uW                           R12 model
+Leakage, fast corner         37.4 uW                           R12 model
 ============================ ================================= ============
 
-Glitches are not counted in the workload power. The leakage of the slow and
-fast corners is that of the timing models, from the layout tool's power
-report at each corner with the SRAMs included.
+Nearly every register of the block takes its clock from a gate that opens
+only in the cycles in which the register loads (section 3.3), so the power
+follows the work. A unit that is idle spends only its free tree, its gates'
+clock pins and its few free registers. The workload keeps the interpolator
+busy in 12% of the cycles, the P2 front end in 12%, the decoder in 16% and
+the detector, which works on every sample, in about two thirds. A chip that
+streams P2 symbols and requests without a break keeps the front end, store
+and interpolator busy all the time and will see the power of those units
+rise about sevenfold, towards their release 2.0 figures (interpolator 10.7
+mW of flops at most, front end 3.0 mW, store 1.9 mW). Back-pressure on
+``est_tready`` opens the interpolator's output buffer gates, which the
+workload never does.
+
+Sign-off computes an SRAM's power from its pins' states taken one at a
+time, so an access counts only as often as the enables happen to coincide
+by chance. From the access counts of the workload and the kit's access
+energies (91.8 pJ a read and 110.9 pJ a write for the 1024x64 macro, 68.9
+and 80.0 pJ for the 512x64), the eight macros spend about 9.7 mW, against
+2.9 mW in the report. The difference was 3.4 mW in release 2.0 (9.9
+against 6.5 mW); this release holds the store's write enables low while
+the banks are off, which saves about 0.2 mW but moves the report's figure
+by 3.5 mW. With the macros counted by access, the workload takes about 23.3
+mW against 48.3 mW for release 2.0.
+
+The leakage of the slow and fast corners is that of the timing models, from
+the layout tool's power report at each corner with the SRAMs included.
+Glitches are not counted in the workload power.
 
 7. What the chip must add
 =========================
@@ -488,7 +544,7 @@ report at each corner with the SRAMs included.
 The chip must add the following, which the block does not hold:
 
 - Metal fill. The block's GDS has filler cells in its rows and no metal fill
-  on any layer, and the kit's density rules were not run on it (run R11).
+  on any layer, and the kit's density rules were not run on it (run R12).
   The chip's fill must cover the outline and meet the kit's density rules on
   the merged layout.
 - The TopMetal2 grid over the straps of section 2, with TopVia2 at every
@@ -505,7 +561,7 @@ The chip must add the following, which the block does not hold:
 8. Not checked
 ==============
 
-The block's sign-off passed on run R11. The following were not checked by it,
+The block's sign-off passed on run R12. The following were not checked by it,
 and each is left to the chip or to a later run:
 
 - Crosstalk. Timing used extracted parasitics with 5% derates, and no
@@ -516,8 +572,8 @@ and each is left to the chip or to a later run:
 - Metal density. The density rules were not run, and the block holds no
   metal fill.
 - The kit's extra DRC rules. The main sign-off configuration leaves them
-  out, as at a release. They ran clean apart on the GDS of release 2.0
-  (run record R11, section 8).
+  out, as at a release. They ran clean apart on the GDS of release 3.0
+  (run record R12, section 10).
 - Inside the SRAMs. DRC and LVS treat the kit's SRAMs as black boxes, whose
   pins and the spacing to their metal are checked.
 - Antenna effects across the block's edge. The block's antenna check sees
@@ -526,15 +582,22 @@ and each is left to the chip or to a later run:
 - SRAM timing corners. The kit gives the SRAMs' fast view at 1.32 V and
   -55 C only, while the standard cells' fast corner is at 1.32 V and -40 C.
   The flow and the hand-off fast model pair the two. The smallest hold
-  margin at an SRAM input, +0.142 ns at the fast corner on an address pin
-  of the P1 detector's product line (the flow's routed timing of run R11),
-  rests on that view.
+  margin at an SRAM input, +0.123 ns at the fast corner on an address pin
+  of the P1 decoder's spectrum buffer (sign-off, run R12), rests on that
+  view.
 - Trunk spacing. The routing check held the trunk's double-width nets to the
-  ordinary spacing, not to their rule's double spacing (run R11).
+  ordinary spacing, not to their rule's double spacing (run R12).
 - Crossings in the timing models. The hand-off Liberty models leave out the
   9.7 ns bounds between ``core_clk`` and ``ring_clk`` (section 6.2).
 - Scan function. The testbench holds ``scan_mode`` and ``scan_en`` low. Scan
-  was checked only by the shift through every chain of section 5.
+  was checked only by the shift through every chain of section 5, in which
+  every clock gate is held open; capture through the gates was not
+  simulated.
+- SRAM power. Sign-off's power takes each SRAM's enables as independent and
+  counts too few accesses; section 6.3 gives the count by access.
+- Activity beyond the workload. The power of sections 2.3 and 6.3 is that
+  of the testbench's workload, in which most units idle; no run with
+  continuous P2 symbols, requests or back-pressure was measured.
 
 9. Channel estimates
 ====================
@@ -593,41 +656,41 @@ chip's base masks are ordered. TopVia1, TopMetal1, TopVia2 and TopMetal2 are
 not touched by such a fix, so the block's straps and pins, and the chip's
 grid and wires above the block, stay as they are.
 
-The spares stand in 86 groups spread over the core, 84 among the core logic
+The spares stand in 83 groups spread over the core, 81 among the core logic
 and 2 beside the register ring, so that every cell of logic has a group
-within 200 um (specification, section 15). In the layout of run R11 the
-farthest cell of logic is 178 um and the farthest ring register 168 um from
-a group (the project's spare check). The spares of release 2.0 are given in
+within 200 um (specification, section 15). In the layout of run R12 the
+farthest cell of logic is 174 um and the farthest ring register 187 um from
+a group (the project's spare check). The spares of release 3.0 are given in
 the following table.
 
 =========== ==================== ====== ====================================
 Kind        Cell                 Count  Note
 =========== ==================== ====== ====================================
-inv         sg13g2_inv_2         258    three in each group
-nand2       sg13g2_nand2_1       172    two in each group
-a22oi       sg13g2_a22oi_1       172    two in each group
-buf         sg13g2_buf_4         86     one in each group, as are the
+inv         sg13g2_inv_2         249    three in each group
+nand2       sg13g2_nand2_1       166    two in each group
+a22oi       sg13g2_a22oi_1       166    two in each group
+buf         sg13g2_buf_4         83     one in each group, as are the
                                         eleven kinds below
-nor2        sg13g2_nor2_1        86
-a21oi       sg13g2_a21oi_1       86
-o21ai       sg13g2_o21ai_1       86
-xor2        sg13g2_xor2_1        86
-nand3       sg13g2_nand3_1       86
-nor3        sg13g2_nor3_1        86
-mux2        sg13g2_mux2_1        86
-and2        sg13g2_and2_1        86
-nor2b       sg13g2_nor2b_1       86
-nand4       sg13g2_nand4_1       86
-nor4        sg13g2_nor4_1        86
-core flop   sg13g2_sdfrbpq_1     84     one in each core group
+nor2        sg13g2_nor2_1        83
+a21oi       sg13g2_a21oi_1       83
+o21ai       sg13g2_o21ai_1       83
+xor2        sg13g2_xor2_1        83
+nand3       sg13g2_nand3_1       83
+nor3        sg13g2_nor3_1        83
+mux2        sg13g2_mux2_1        83
+and2        sg13g2_and2_1        83
+nor2b       sg13g2_nor2b_1       83
+nand4       sg13g2_nand4_1       83
+nor4        sg13g2_nor4_1        83
+core flop   sg13g2_sdfrbpq_1     81     one in each core group
 ring flop   sg13g2_sdfrbpq_1     8      four in each ring group
 =========== ==================== ====== ====================================
 
-The groups also hold 604 tie cells. The hand-off list ``psync_spares.tsv``
+The groups also hold 583 tie cells. The hand-off list ``psync_spares.tsv``
 gives every spare gate and flop with its instance, cell, clock domain and
 place. Unused spare gates have every input tied low, drive nothing and are
-marked ``dont_touch``. Spare flops are on their domain's clock tree and on
-the scan chains, with D tied low and the reset held off, so they shift and
+marked ``dont_touch``. Spare flops are on their domain's free clock tree,
+never behind a clock gate, and on the scan chains, with D tied low and the reset held off, so they shift and
 capture like any other flop and the chain lengths of section 5 include
 them.
 
@@ -637,25 +700,31 @@ layers, pins and outline and allows no cell change. The chip then takes the
 new GDS, netlist, parasitics and timing models, and the pins and outline of
 the abstract stay as they are.
 
-The stage was rehearsed in run R11 by fixing findings F13 and F14 together
-on a scratch layout, built with the release flow from the RTL with both
-faults put back. The results are given in the following table.
+The stage was rehearsed by fixing findings F13 and F14 together on a
+scratch layout, built with the release flow from the RTL with both faults
+put back, in run R11 on release 2.0 and in run R12 on release 3.0. The
+results are given in the following table.
 
-=============================== ==========================================
-Figure                          Rehearsal, run R11
-=============================== ==========================================
-Spares taken                    12: 2 ring flops, 7 gates and 3 buffers
-Cells added, removed, moved     0
+=============================== ========================== ==========================
+Figure                          Run R11                    Run R12
+=============================== ========================== ==========================
+Spares taken                    12: 2 ring flops, 7 gates  77, among them 2 ring
+                                and 3 buffers              flops and the cone of 69
+                                                           gates of the F14 flag
+Cells added, removed, moved     0                          0
 or resized
-Nets rerouted                   37
-Layers changed                  Metal2 to Metal5 and Via1 to Via4
-Sign-off                        pass, base layers, pins and clock tree
-                                unchanged
-Setup, func, slow corner        +1.394 ns
-Hold, fast corner               +0.121 ns
-=============================== ==========================================
+Nets rerouted                   37                         174
+Layers changed                  Metal2 to Metal5 and Via1  Metal1 to Metal5 and Via1
+                                to Via4                    to Via4 at most
+Sign-off                        pass, base layers, pins    pass, base layers, pins
+                                and clock tree unchanged   and clock tree unchanged
+Setup, func, slow corner        +1.394 ns                  +1.226 ns
+Hold, fast corner               +0.121 ns                  +0.135 ns
+=============================== ========================== ==========================
 
-Two of the buffers tap the ``rst_n`` trunk and the ``scan_mode`` net for the
-new synchronizer of F13, and the third splits a load off a register of the
-P1 decoder for F14. The change log and the layout are given in run record
-R11.
+In release 3.0 synthesis builds the decoder's ``buffer_free`` flag from
+the state and counters directly, so its fix takes a cone of 69 gates, and
+some of them come from groups up to 500 um away, where the nearer groups
+had run out of the kind. A fix of that size is still possible in metal,
+but a larger one near the decoder would run out of spares. The change
+logs and layouts are given in run records R11 and R12.

@@ -958,8 +958,10 @@ Register ring    590      186        48-bit chain, crossings
 
 The table gives the first synthesis of each unit. The RTL of release 2.0
 (findings F13 to F16) synthesizes flat to 42,643 standard cells and 40,526
-logic cells, as the sign-off command counts them (run R11). The layout adds
-the spare cells of section 15, which are not logic cells.
+logic cells, as the sign-off command counts them (run R11). The clock gates
+of release 3.0 take the hold multiplexers off nearly every register, so its
+RTL synthesizes to 37,488 standard cells and 35,964 logic cells (run R12).
+The layout adds the spare cells of section 15, which are not logic cells.
 
 13. Floorplan
 =============

@@ -234,11 +234,20 @@ values open while the core reset is asserted.
 
 A gate per unit above the group gates was assessed for each unit and not
 built. Every group gate of a unit is shut while the unit is idle, so such a
-gate would stop only the free registers that drive the enables (12 to 161
-per unit) and the clock pins of the group gates: about 0.1 to 0.2 mW per
-unit by the fitted flop power, 0.6 mW in all, against a second gate in
-series on every gated branch, at a time when the insertion delay has 0.6 ns
-left to its limit.
+gate would stop only what stays on the free clock: the registers that drive
+the enables (12 to 161 per unit, 0.3 mW at the fitted flop power) and the
+free branches of the unit's tree, which clock them and the group gates. On
+the gated layout those branches spend 2.2 mW (detector 0.72, interpolator
+0.42, front end 0.35, decoder 0.26, derotator 0.12, store 0.06, result
+queue and spare flops 0.50). At the idle shares that the assessment
+measured (interpolator 88%, front end 88%, decoder 84%, store 77%,
+derotator 40%, detector 32%) a unit gate would save about 1.5 mW in all.
+Its cost is an enable that covers every load of the unit, 10 to 18 terms
+with inputs such as ``car_tvalid`` and ``store_ready``, and a second gate
+in series on every gated branch, which adds about 0.3 ns of insertion
+delay where 0.6 ns is left to the limit, and skew where 0.12 ns is left.
+With the workload at 16.5 mW against the target of 31.3 mW, the unit gates
+are left as a candidate for the low-power derivative (section 10).
 
 2.2 SRAM write enables
 ----------------------
@@ -266,3 +275,238 @@ either, so the step was taken out again:
 The clock check reports the worst enable slack at a gate, the spare check
 fails a spare flop behind a gate, and ``make power-analysis`` lists every
 gate with its enable, registers and measured enable duty.
+
+3. Power per step
+=================
+
+Each change was measured on a layout of its own, built with the final flow
+at 4 threads and judged by sign-off's power check alone (typical corner,
+func mode, the locked workload). The steps add up: each layout holds the
+changes of the rows above it.
+
+==== ================================================ ======== ========= ======= ======= ======== ===========
+Step Change                                           Total mW Sequential Clock  SRAMs   Combi-   Build
+                                                                                         national
+==== ================================================ ======== ========= ======= ======= ======== ===========
+0    Release 2.0                                      44.79    25.14     9.72    6.47    3.46     R11
+1    SRAM write enables, result queue gates (3)       40.57    24.65     9.55    2.93    3.43     step 1
+2    Derotator, front end and store gates (27)        not measured                                step 2
+3    Detector and decoder gates (30)                  29.31    15.38     7.71    2.93    3.30     step 3
+4    Interpolator gates (14): release 3.0             16.55    5.86      4.64    2.93    3.12     R12
+==== ================================================ ======== ========= ======= ======= ======== ===========
+
+The layout of step 2 stopped in global routing with one congested gcell
+edge, at 4 and again at 6 threads, so its figure is missing; steps 2 and 3
+together saved 11.26 mW, and step 4 12.76 mW. Step 1's drop in the SRAMs is an artefact of how
+sign-off counts an SRAM's accesses (section 9): by access count the banks'
+write enables saved 0.22 mW, and the result queue's gates 0.50 mW of flops.
+By unit the flops moved as follows between releases 2.0 and 3.0.
+
+=============== =========== =========== =============
+Unit            2.0 mW      3.0 mW      Gates, mW
+=============== =========== =========== =============
+Interpolator    10.68       1.13        0.025
+P1 decoder      3.68        0.65        0.030
+P1 detector     3.18        1.93        0.064
+P2 front end    3.04        0.77        0.022
+Pair store      1.92        0.23        0.015
+Derotator       1.34        0.35        0.021
+Result queue,   0.89        0.39        0.006
+spare flops
+Register ring   0.40        0.40        0
+=============== =========== =========== =============
+
+The clock tree fell from 9.62 to 4.54 mW with its 81 gates (0.17 mW): the
+1,047 cells behind the gates spend 1.76 mW, and the free tree above them
+2.61 mW. The detector keeps the largest free share, since its multiplier
+stage and tables load in most cycles, and its gates are open longest (mean
+enable duty of its new gates 12.5%, against 4.6% in the interpolator).
+
+4. Before and after
+===================
+
+The following table compares release 2.0 (run R11) with release 3.0 (this
+run, sign-off in ``build/signoff/full`` of the development tree, the same
+final DEF as the release run of section 10). Sign-off figures come from the
+sign-off command, the trees, gates and clock from the project's checks and
+``make power-analysis``.
+
+=================================== ========================== ==========================
+Figure                              R11 (release 2.0)          R12 (release 3.0)
+=================================== ========================== ==========================
+Power, workload (sign-off)          44.79 mW                   16.55 mW
+  sequential                        25.14 mW                   5.86 mW
+  clock tree and gates              9.72 mW                    4.64 mW
+  SRAMs (sign-off; by access)       6.47 mW; 9.93 mW           2.93 mW; 9.70 mW
+  combinational                     3.46 mW                    3.12 mW
+  leakage                           0.016 mW                   0.017 mW
+Power by unit, flops                interpolator 10.68, P1     interpolator 1.13, P1
+                                    decoder 3.68, P1 detector  decoder 0.65, P1 detector
+                                    3.18, front end 3.04,      1.93, front end 0.77,
+                                    store 1.92, derotator      store 0.23, derotator
+                                    1.34, ring 0.40 mW         0.35, ring 0.40 mW
+Gated flops                         832 of 6,242 (13%)         5,762 of 6,247 (92%)
+Mean enable duty, by flops          17.0%                      7.6%
+Clock gates                         7                          81
+Clock tree cells, gates included    1,074                      1,315
+Insertion and skew (own check)      1.684 ns, 0.296 ns         2.103 ns, 0.492 ns
+Insertion and skew (sign-off)       1.649 ns, 0.200 ns         1.984 ns, 0.271 ns
+Worst gate enable slack, slow       7.181 ns                   1.576 ns
+Logic cells (sign-off count)        40,526                     35,964
+Placed cells                        54,179                     50,418
+Spare cells                         2,330 (1,634 gates, 92     2,249 (1,577 gates, 89
+                                    flops, 604 ties), 86       flops, 583 ties), 83
+                                    groups                     groups
+Cell area                           850,313 um2                846,813 um2
+Setup, func, slow                   +1.116 ns                  +1.049 ns
+Setup, shift and capture, slow      +6.909 ns                  +4.742 ns
+Hold, every mode, fast              +0.129 ns                  +0.123 ns
+Hold, SRAM inputs, fast             +0.129 ns at least         +0.123 ns at least
+Recovery, func, slow                +7.233 ns                  +7.246 ns
+Recovery, shift and capture, slow   +6.910 ns (ideal launch)   +4.773 ns (launch at the
+                                                               mean clock arrival)
+Removal, func, fast                 +0.296 ns                  +0.292 ns
+Removal, shift and capture, fast    not constrained            +0.281 ns
+Core and ring reset trees           7 levels 1.301 ns, 3       7 levels 1.258 ns, 3
+                                    levels 0.632 ns            levels 0.648 ns
+Static IR drop                      0.184%                     0.183%
+Coverage, lines and branches        99.74%, 98.79%             99.75%, 98.77%
+Mutants, all and control            96.7%, 95%                 96.7%, 75%
+Bench, twelve runs                  27.1 s (one DRC job        33.3 s (one sign-off run
+                                    beside it)                 beside it)
+=================================== ========================== ==========================
+
+The shift and capture figures of R12 use the constraints of section 8,
+which launch the reset pins at the mean clock arrival. Coverage counts 8
+fewer branches, the ``if`` statements that the gates replaced, and the same
+8 uncovered ones. The bench's twelve runs took 33.3 s by the simulator's
+own clocks (``signoff run --only bench``, with the metal rehearsal's record
+run beside it); the gated clocks cost it about a fifth, and the 30 s of
+release 2.0 is missed. The gate list with enables, registers and measured
+duty is ``runs/r12_clock_gates.tsv``: the interpolator's gates are open
+4.6% of the cycles on average, the decoder's 7.0%, the front end's 8.6%,
+the store's 5.9%, the derotator's 12.4% and the detector's 16.7%.
+
+5. Worst paths
+==============
+
+``make record-paths RECORD_RUN=build/signoff/full`` gave the following,
+timed by the layout tool on sign-off's extraction.
+
+.. code-block:: text
+
+    Setup, func mode, slow corner
+    func      1.049     1   7.975   0.032   0.037   0.300   0.389   0.000  u_pairs.u_bank4.u_macro/A_DOUT[4]  u_pairs.rd_data4[4]$_DFF_P_/D
+    Hold, every mode, fast corner
+    func,capture,shift   0.123   3   0.498   0.024   0.026   0.050   0.323   0.000  u_p1dec.sram_address_q[0]$_DFF_PP0_/Q  u_p1dec.u_spectrum.u_macro/A_ADDR[0]
+    Recovery, slow corner
+    func      7.246     8   1.661   0.153  -0.107   0.300   0.241   0.000  u_core_reset_sync.stage2_q$_DFF_PN0_/Q  u_interp.est_tdata[12]$_DFF_PP0_/RESET_B
+    shift     4.773    15   2.401   0.194  -2.090   0.000   0.241   0.000  rst_n  u_interp.est_tdata[31]$_DFF_PP0_/RESET_B
+    capture   4.773    15   2.401   0.194  -2.090   0.000   0.241   0.000  rst_n  u_interp.est_tdata[31]$_DFF_PP0_/RESET_B
+    Removal, fast corner
+    func      0.292     2   0.273   0.001   0.006   0.050  -0.074   0.000  u_ring.u_status_reset_sync.stage2_q$_DFF_PN0_/Q  u_ring.u_status_req_sync.stage2_q$_DFF_PN0_/RESET_B
+    shift     0.281     5   0.275   0.019   0.029   0.050  -0.066   0.000  ring_rst_n  u_ring.u_ring_reset_sync.stage1_q$_DFF_PN0_/RESET_B
+    capture   0.281     5   0.275   0.019   0.029   0.050  -0.066   0.000  ring_rst_n  u_ring.u_ring_reset_sync.stage1_q$_DFF_PN0_/RESET_B
+
+The worst setup path is still an SRAM read into its read register, now
+behind the register's gate, whose branch the tree gives the same arrival
+as the free registers. The clock check's worst enable is the
+interpolator's output buffer gate, whose enable comes from ``est_tready``
+through the buffer's write pointer, against the gate's early clock.
+
+6. Clock tree and gates
+=======================
+
+``runs/r12_gates.png`` shows the trunk, root and tap in red, the 81 gates in
+yellow and the branches behind them in cyan. Each gate sits in the middle
+of its registers. The tree has 1,315 cells with the gates, against 1,074 in
+release 2.0, because each gated branch takes leaves of its own. Its deepest
+cells stand at level 12 below the pin, against 9, and the free registers
+are padded to the gated branches' arrival, which is where the 0.42 ns of
+extra insertion delay comes from (1.684 to 2.103 ns by the clock check).
+
+.. image:: r12_gates.png
+
+The routed layout, the clock tree and the spare cells of the same layout
+are ``r12_routed.png``, ``r12_clock.png`` and ``r12_spares.png`` beside
+this record.
+
+7. Metal-only rehearsal
+=======================
+
+``make eco-metal`` rebuilt the rehearsal on 3.0: a scratch base from the
+gated RTL with both faults of release 2.0's rehearsal (findings F13 and F14
+put back), fixed on spare cells in metal alone. Two faults of the stage
+itself showed on the new netlist and were mended in the stage's scripts: a
+cone that ends on a clock gate's enable pin was not resolved (the gate was
+looked up among the registers only), and a split net with more than one
+new load failed on an expression that took the joined sum as one operand.
+A gate kind that no spare serves, an or4, is now built from a spare nor4
+and an inverter.
+
+.. code-block:: text
+
+    eco_spares: _32231_ (sg13g2_nand2b_1) built as inv + nand2
+    eco_spares: _32259_ (sg13g2_or3_1) built as nor3 + inv
+    eco_spares: _32261_ (sg13g2_or4_1) built as nor4 + inv
+    eco: 77 spares used, 4 inverters reused, 173 nets with changed pins rerouted, 1 other nets moved by the router
+
+The decoder's ``buffer_free`` flag has a cone of 69 cells in the gated
+netlist, against 9 in release 2.0's, because synthesis now builds the
+flag's ``state_next == IDLE`` from the state and counters directly instead
+of sharing the state register's next value. The fix therefore takes 77
+spares, and the groups beside the decoder ran out of nand2 and inverters:
+the farthest spare taken lies 500 um from its cone's place, beyond the
+plan's reach of 200 um, which assumes a need of half a group. Sign-off of
+``signoff/psync_metal.toml`` passed with the goal of 174 rerouted nets
+(173 and the router's neighbour), no cell added, removed, moved or resized,
+every frozen item held and func setup +1.226 ns, hold +0.135 ns.
+``r12_metal.png`` and ``r12_metal_zoom.png`` mark the spares and rerouted
+nets of the change.
+
+.. image:: r12_metal.png
+
+8. Reset pins in shift and capture
+==================================
+
+The tester's protocol for the reset pins is now stated (specification,
+section 11.3): both pins high through shift and capture, a reset asserted
+and released only while both clocks stand still, at least 10 ns from the
+last and to the next rising clock edge, and low for at least 40 ns. The
+constraints of shift and capture launch each reset pin at the mean clock
+arrival of each clock, which is earlier than the tester's edge, so removal
+is timed there against every flop's own clock, and the 9.7 ns bound of the
+pins covers recovery. On the R11 layout this gave removal +0.285 ns and
+recovery +5.179 ns in shift and capture, and a first version that timed
+the window on both clocks was refused by sign-off's exceptions check. On
+the gated layout the tree stage reads +3.70 ns of shift and capture
+recovery, against +4.08 ns on R11's layout, and the routed layout +4.77
+ns; the stage margin after the tree was lowered to +3.0 ns by the measured
+gain of 1.10 ns from the tree's estimated reset wires to the extracted
+ones, and the routed layout keeps +4.0 ns (flow/mode_margins.tcl).
+
+9. SRAM power as sign-off counts it
+===================================
+
+Sign-off computes each SRAM's internal power from the probabilities of its
+enable pins, taken as independent, so a read (enable and read enable high
+together) is counted at the product of the two shares. ``make
+power-analysis`` counts the accesses instead (``scripts/sram_access_power.py``,
+the share of cycles with each enable high and the kit's energies).
+
+================================ ============ ============ ============ ============
+SRAM                             2.0 report   2.0 access   3.0 report   3.0 access
+================================ ============ ============ ============ ============
+u_p1dec.u_spectrum               0.162        1.041        0.162        1.041
+u_p1det.u_product_line           1.297        2.655        1.297        2.655
+u_p1det.u_sample_line            1.078        2.558        1.078        2.558
+u_pairs.u_bank0 to 4, each       0.787        0.734        0.078        0.690
+Total, mW                        6.473        9.925        2.926        9.703
+================================ ============ ============ ============ ============
+
+The banks held their write enable high while off in release 2.0, which the
+report took as writes; holding it low saves 0.044 mW a bank by access
+count, and moves the report by 0.709 mW a bank. The workload power with the
+SRAMs counted by access is 48.25 mW for release 2.0 and 23.32 mW for
+release 3.0, 52% lower, against 63% by the report; the target of 31.3 mW is
+met either way.
