@@ -279,6 +279,18 @@ clean clone of commit c3e301c, which changes only a check's selftest and
 documents against the release commit, in 13 minutes 36 seconds on the
 shared machine.
 
+Note added with release 3.0: the ``signoff`` target of this release
+starts the metal-only sign-off with its log in ``build/signoff/`` and does
+not make that folder first. In the run above the folder existed by the
+time the log was opened; in a later clean checkout of d273568, built with
+``make -j2 signoff``, it did not, so the shell could not create
+``build/signoff/metal.log``, that sign-off never ran, its status file was
+missing and the target failed, although ``SIGNOFF PASS psync`` and every
+project check had passed. ``make metal-signoff`` on the same tree then gave
+``SIGNOFF PASS psync-metal``. Release 3.0 makes the folder first and counts
+a missing status file as a failure; ``make rebuild-v2.0`` makes the folder
+in the release tree before it calls this release's target.
+
 9. Not checked
 ==============
 
