@@ -31,10 +31,13 @@ RELEASE_SIGNOFF_v1.1 := eco1-signoff
 RELEASE_SIGNOFF_v1.2 := eco2-signoff
 RELEASE_SIGNOFF_v2.0 := signoff
 
-# Release 2.0's own signoff target writes the metal run's log under
-# build/signoff before anything there has made that folder, so the folder is
-# made in the release tree first. The release's files stay as they are.
-RELEASE_FOLDERS_v2.0 := build/signoff
+# Release 2.0's own targets write into two folders that only an earlier
+# step of a parallel build makes: its signoff target puts the metal run's log
+# under build/signoff, and its eco-metal target, when it runs after final
+# alone, writes the cones of the changed registers into build/metal before
+# the scratch base makes it. Both folders are made in the release tree before
+# its layout target starts. The release's files stay as they are.
+RELEASE_FOLDERS_v2.0 := build/signoff build/metal
 
 # Final DEFs as path:sha256, each as its release run built it. A release
 # build repeats its own and those of the releases below it.
@@ -84,9 +87,9 @@ $(RELEASE_TARGETS): rebuild-%:
 	    && git clone --quiet --no-checkout . $$tree \
 	    && git -C $$tree checkout --quiet --detach $(RELEASE_COMMIT_$*) || exit 1; \
 	fi
+	$(if $(RELEASE_FOLDERS_$*),mkdir -p $(addprefix $(RELEASE_ROOT)/$*/,$(RELEASE_FOLDERS_$*)))
 	$(RELEASE_MAKE) $(RELEASE_ROOT)/$* $(RELEASE_LAYOUT_$*) THREADS=$(RELEASE_LAYOUT_THREADS)
 	$(MAKE) --no-print-directory release-defs RELEASE_TREE=$(RELEASE_ROOT)/$* RELEASE_DEFS="$(RELEASE_DEFS_$*)"
-	$(if $(RELEASE_FOLDERS_$*),mkdir -p $(addprefix $(RELEASE_ROOT)/$*/,$(RELEASE_FOLDERS_$*)))
 	$(RELEASE_MAKE) $(RELEASE_ROOT)/$* $(RELEASE_SIGNOFF_$*) THREADS=$(RELEASE_SIGNOFF_THREADS)
 
 # Each final DEF of a release tree against its recorded hash
