@@ -536,6 +536,41 @@ check-request-rate-selftest:
 	@echo "check-request-rate-selftest: the bench failed on both wrong rates, as it must"
 
 #------------------------------------------------------------------------------
+# P1 decoder against every S2 pattern
+#------------------------------------------------------------------------------
+
+P1_PATTERNS_RTL ?= $(filter %/psync_tables_pkg.sv %/psync_clock_gate.sv %/psync_sram_512x64.sv %/psync_p1dec.sv,$(RTL_FILES))
+P1_PATTERNS_DIR ?= $(CHECKS)/p1-patterns
+
+.PHONY: check-p1-patterns check-p1-patterns-selftest
+
+PROJECT_CHECKS += check-p1-patterns
+
+check-p1-patterns:
+	rm -rf $(P1_PATTERNS_DIR) && mkdir -p $(P1_PATTERNS_DIR)
+	$(call logged,$(call CHECK_SIM_CMD,psync_p1_patterns_tb) $(MODEL_FILES) $(P1_PATTERNS_RTL) \
+	    tb/psync_p1_patterns_tb.sv,$(P1_PATTERNS_DIR)/patterns.log,PATTERNS)
+	@grep -q "^PATTERNS PASS" $(P1_PATTERNS_DIR)/patterns.log
+
+# The bench must fail on a decoder copy whose match counter of S2 pattern 11
+# holds bit 2 at zero. The top-level cases send no pattern 11, and the counts
+# of 256 that they give for patterns 12 and 14 have bit 2 clear.
+P1_PATTERNS_SELFTEST := $(CHECKS)/p1-patterns-selftest
+P1_PATTERNS_DECODER  := $(filter %/psync_p1dec.sv,$(P1_PATTERNS_RTL))
+
+check-p1-patterns-selftest:
+	rm -rf $(P1_PATTERNS_SELFTEST) && mkdir -p $(P1_PATTERNS_SELFTEST)/rtl
+	sed -e '/g_s2_count/,/^  end/ s/^\( *s2_count\[j\] <= s2_count.*\);$$/\1 \& ~((j == 11) ? 4 : 0);/' \
+	    $(P1_PATTERNS_DECODER) > $(P1_PATTERNS_SELFTEST)/rtl/psync_p1dec.sv
+	test "$$(diff $(P1_PATTERNS_DECODER) $(P1_PATTERNS_SELFTEST)/rtl/psync_p1dec.sv | grep -c '^>')" = 2
+	! $(MAKE) --no-print-directory check-p1-patterns P1_PATTERNS_DIR=$(P1_PATTERNS_SELFTEST)/run \
+	    P1_PATTERNS_RTL="$(filter-out $(P1_PATTERNS_DECODER),$(P1_PATTERNS_RTL)) $(P1_PATTERNS_SELFTEST)/rtl/psync_p1dec.sv" \
+	    > $(P1_PATTERNS_SELFTEST)/patterns.log 2>&1
+	grep "PATTERNS FAIL case 11: ok 0 offset -34 S1 7 S2 0 n1 127 n2 128, expected ok 1 offset -34 S1 7 S2 11 n1 127 n2 256" \
+	    $(P1_PATTERNS_SELFTEST)/run/patterns.log
+	@echo "check-p1-patterns-selftest: the bench failed on the stuck counter bit, as it must"
+
+#------------------------------------------------------------------------------
 # Power analysis: register groups and clock tree cells
 #------------------------------------------------------------------------------
 
@@ -724,14 +759,16 @@ check-flow-selftest: $(DEFS)/3_place.def
 # Continuous integration
 #------------------------------------------------------------------------------
 
-# Model tests; the request rate bench; RTL, testbench, coverage and mutants;
-# the flow through placement with its checks and the timing of every mode;
-# equivalence of the placed netlist; the early sign-off checks.
+# Model tests; the request rate and P1 pattern benches; RTL, testbench,
+# coverage and mutants; the flow through placement with its checks and the
+# timing of every mode; equivalence of the placed netlist; the early sign-off
+# checks.
 CI_OUT := build/signoff/ci
 
 ci:
 	python3 model/test_model.py
 	$(MAKE) --no-print-directory check-request-rate check-request-rate-selftest
+	$(MAKE) --no-print-directory check-p1-patterns check-p1-patterns-selftest
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-flow check-flow-selftest
