@@ -648,7 +648,11 @@ The trees behind the clock gates are built first, so that the branches above
 them are balanced against their delay. The SRAM clock pins are taken off the
 clock before the tree is built and hung on the register tree afterwards, at
 most 0.4 ns ahead of the registers that take their read data, which helps
-both the late read data and the long hold at the SRAM inputs. ``ring_clk``
+both the late read data and the long hold at the SRAM inputs. A tree net is
+taken for an SRAM only if its new load leaves the registers' spread within
+the tree builder's bound of 0.30 ns (or within 10 ps of the spread before),
+because a weak padding buffer that takes the load delays every register
+below it. ``ring_clk``
 has a small tree of its own near the west edge. The insertion delay must stay
 within 2.7 ns and the skew within 0.6 ns at the slow corner.
 

@@ -179,11 +179,25 @@ estimate_parasitics -placement
 # the routed wires, which on the trunk's Metal4 and Metal5 branches come out
 # faster than estimated here. The lead eases the SRAM's hold checks and
 # lengthens its read path. Nets are tried nearest first until the pin lands
-# in time.
+# in time. A net whose registers the new load would spread by more than the
+# builder's bound is passed over: a weak padding buffer of the free branch
+# took one on the metal rehearsal's base and its registers came 0.27 ns late.
 set lead_target  0.20
 set lead_max     0.30
 set lead_min     0.10
 set buffer_delay 0.25
+set skew_bound   0.30
+
+proc register_spread {} {
+    set block [ord::get_db_block]
+    set arrivals {}
+    foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+        set inst [$block findInst [get_full_name [get_property $pin instance]]]
+        if {[[$inst getMaster] isBlock] || [string match *lgcp* [[$inst getMaster] getName]]} continue
+        lappend arrivals [mid_arrival [get_full_name $pin]]
+    }
+    expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}
+}
 
 set tree {}
 foreach entry [tree_nets core_clk] {
@@ -252,6 +266,7 @@ foreach entry $::psync_sram_clock_pins {
     }
     set ranked [lsort -real -index 0 $ranked]
 
+    set spread_before [register_spread]
     set placed 0
     foreach item $ranked {
         set net [lindex $item 1]
@@ -262,20 +277,23 @@ foreach entry $::psync_sram_clock_pins {
         set buffer [$block findInst [get_full_name $buffer]]
         estimate_parasitics -placement
         set lead [expr {[latest_arrival $readers] - [mid_arrival $name/$pin_name]}]
-        if {$lead >= $lead_min && $lead <= $lead_max} {
+        if {$lead >= $lead_min && $lead <= $lead_max
+            && [register_spread] <= max($skew_bound, $spread_before + 0.010)} {
             puts [format "cts_post: %s/%s on %s, %.3f ns ahead of %d readers" \
                       $name $pin_name [$net getName] $lead [llength $readers]]
             set placed 1
             break
         }
-        # Too early or too late: take the buffer out and try the next net
+        # Too early, too late or spreading the registers: take the buffer out
+        # and try the next net
         set buffer_net [[$buffer findITerm X] getNet]
         $iterm disconnect
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $buffer_net
     }
     if {!$placed} {
-        error "cts_post: no tree net puts $name/$pin_name within $lead_max ns ahead of its readers"
+        error "cts_post: no tree net puts $name/$pin_name within $lead_max ns ahead of its readers\
+               without spreading the registers"
     }
 }
 
