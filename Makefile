@@ -506,7 +506,7 @@ check-xprop-selftest:
 # Issue rate of back-to-back requests at the pair store and interpolator
 #------------------------------------------------------------------------------
 
-REQUEST_RATE_RTL  ?= $(filter %/psync_sram_1024x64.sv %/psync_pairs.sv %/psync_interp.sv,$(RTL_FILES))
+REQUEST_RATE_RTL  ?= $(filter %/psync_clock_gate.sv %/psync_sram_1024x64.sv %/psync_pairs.sv %/psync_interp.sv,$(RTL_FILES))
 REQUEST_RATE_DIR  ?= $(CHECKS)/request-rate
 REQUEST_RATE_ARGS ?=
 

@@ -74,6 +74,7 @@ module psync_request_rate_tb;
   psync_pairs u_pairs (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .cfg_timeout   (14'd0),
     .fill_start    (fill_start),
     .fill_done     (fill_done),
@@ -106,6 +107,7 @@ module psync_request_rate_tb;
   psync_interp u_interp (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .req_valid     (req_valid),
     .req_ready     (req_ready),
     .req_data      (req_data),
