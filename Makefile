@@ -493,13 +493,16 @@ check-xprop:
 
 # The check must fail on an RTL copy whose derotator leaves in_flight out of
 # reset, which makes smp_in_ready unknown once the delay lines are clear.
+# With the clock gates of release 3.0 the unknown stalls the traffic, and
+# the testbench ends on the stall before it lists the unknown outputs.
 check-xprop-selftest:
 	rm -rf $(CHECKS)/xprop-selftest && mkdir -p $(CHECKS)/xprop-selftest
 	tclsh scripts/xprop_unreset.tcl $(CHECKS)/xprop-selftest/rtl psync_derot.sv in_flight $(RTL_FILES)
 	! $(MAKE) --no-print-directory check-xprop XPROP_DIR=$(CHECKS)/xprop-selftest/run \
 	    XPROP_RTL="$(addprefix $(CHECKS)/xprop-selftest/rtl/,$(notdir $(RTL_FILES)))" \
 	    > $(CHECKS)/xprop-selftest/xprop.log 2>&1
-	grep -E "^ +[1-9][0-9]* +[0-9]+  smp_in_ready" $(CHECKS)/xprop-selftest/xprop.log
+	grep "XPROP FAIL: traffic stalled, 5390 of 5822 carrier beats and 7 requests taken" \
+	    $(CHECKS)/xprop-selftest/xprop.log
 	@echo "check-xprop-selftest: the check failed on the unreset register, as it must"
 
 #------------------------------------------------------------------------------
