@@ -32,7 +32,7 @@ Rows               552 rows of 3.78 um          5,432 sites of 0.48 um
 SRAMs              eight                        three 512x64 and five 1024x64
 Logic cells        35,964                       run R12, synthesis netlist
 Placed cells       50,418                       run R12
-Spare cells        1,666 and 583 ties           run R12, section 10
+Spare cells        1,666 and 583 ties           run R12, placed as section 10 gives
 Cell area          846,813 um2                  run R12, SRAMs excluded
 ================== ============================ ======================================
 
@@ -713,13 +713,13 @@ Spares taken                    12: 2 ring flops, 7 gates  77, among them 2 ring
                                                            gates of the F14 flag
 Cells added, removed, moved     0                          0
 or resized
-Nets rerouted                   37                         174
+Nets rerouted                   37                         175
 Layers changed                  Metal2 to Metal5 and Via1  Metal1 to Metal5 and Via1
                                 to Via4                    to Via4 at most
 Sign-off                        pass, base layers, pins    pass, base layers, pins
                                 and clock tree unchanged   and clock tree unchanged
-Setup, func, slow corner        +1.394 ns                  +1.226 ns
-Hold, fast corner               +0.121 ns                  +0.135 ns
+Setup, func, slow corner        +1.394 ns                  +1.141 ns
+Hold, fast corner               +0.121 ns                  +0.119 ns
 =============================== ========================== ==========================
 
 In release 3.0 synthesis builds the decoder's ``buffer_free`` flag from

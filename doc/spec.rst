@@ -895,7 +895,8 @@ during P2, the derotator between samples. What stays on the free clock are
 the valid flags, states and counters that drive the enables (12 to 37 bits
 a unit, 161 in the detector, whose multiplier stage loads in two thirds of
 the cycles). A gate per unit above the group gates would stop only these
-and the clock pins of the group gates, about 0.6 mW at the workload, and
+and the free branches that clock them and the group gates, about 1.5 mW at
+the workload, and
 would add a second gate to every gated branch, which the insertion delay
 cannot afford.
 

@@ -104,7 +104,11 @@ Total                               29.1 s
 
 In run R11 the same check took 27.1 s with only one DRC job on the machine,
 and 24.6 s and 34.5 s in the two sign-off runs, which shared it with layout
-and sign-off runs.
+and sign-off runs. The gated RTL of release 3.0 costs the simulator about a
+fifth more: 33.3 s in the development sign-off of run R12 and 34.5 s in its
+release build (``ring_reset`` 14.2 s, ``review`` 7.5 s), both beside the
+rehearsal's sign-off. The 30 s are missed, and an idle machine was not
+measured.
 
 The issue rate of back-to-back requests (specification 8.2, finding F17) is
 checked by a unit bench of its own, ``tb/psync_request_rate_tb.sv``, which
@@ -121,6 +125,19 @@ of the specification). ``make check-request-rate-selftest`` requires the
 bench to fail with a spacing of 1, the rate stated up to release 2.0, and
 with 4. The bench does not check estimate values, stalls of ``est_tready``
 or requests above K\ :sub:`max`, which read no bank.
+
+The P1 decoder has a unit bench of its own for the S2 patterns,
+``tb/psync_p1_patterns_tb.sv``, which ``make check-p1-patterns`` runs in CI in
+about 5 s. It sends 33 part A spectra straight into the decoder, each S2
+pattern at 20 dB and at 2 dB with S1 stepped through its eight values and
+the offset at both ends of its range and drawn between, and one spectrum of
+noise alone, and compares every result word and its success flag with the
+model's (vectors in ``tests/p1_patterns/``, written by
+``model/gen_p1_patterns.py``). The noisy set spreads the match counts over
+their low bits. ``make check-p1-patterns-selftest`` requires it to fail on a
+copy of the decoder whose match count of pattern 11 holds bit 2 at zero
+(mutant 93 of section 3). It does not check the decoder's timing against the
+front end, aborts or resets, which the top-level runs cover.
 
 2. Directed tests
 =================
@@ -349,6 +366,25 @@ buffer's read enable and the ``product_pending`` enable), and 99.7% of lines
 and 98.8% of branches in its coverage check. The survivors were read one by
 one, and none can be caught by a test that the specification allows.
 
+The gated RTL of release 3.0 changes the control draw, because every gate's
+enable is new control logic. Its sign-off mutants check (signoff 1.6d, run
+R12, and again on the head of the tree with ``--only mutants``) gave 29 of 30
+and 15 of 20, against the targets of 85% and 70%. The survivors are mutant 9
+of the whole draw and mutants 92, 93, 96, 107 and 109 of the control draw.
+Mutants 9, 96 and 109 are the spectrum buffer's read enable, the
+``product_pending`` enable and ``p1a_first`` of the table below. Mutants 92
+and 107 are new and were read through to the outputs: neither can change an
+output (the last two rows). Mutant 93 holds bit 2 of the match count of S2
+pattern 11 at zero. The top-level cases send only a few S2 patterns, none of
+them 11, so the locked testbench cannot see it; the P1 decoder's pattern
+bench (``tb/psync_p1_patterns_tb.sv``, ``make check-p1-patterns`` in CI)
+decodes every S2 pattern at a clean and a noisy level against the model and
+fails on the same fault, which ``make check-p1-patterns-selftest`` plants in
+a copy of the decoder: "PATTERNS FAIL case 11: ok 0 offset -34 S1 7 S2 0 n1
+127 n2 128, expected ok 1 offset -34 S1 7 S2 11 n1 127 n2 256". Sign-off's
+own draw still counts 93 as a survivor, because its check runs the locked
+testbench alone.
+
 ============================================== ====================================================================
 Survivor                                       Reason
 ============================================== ====================================================================
@@ -364,6 +400,19 @@ Core reset synchronizer first stage stuck      The core leaves reset one edge ea
                                                first ready only from one side
 ``left_four`` true at zero beats left          It only delays ``req_ready`` while the output buffer is full; the
                                                interface gives ``req_ready`` as "high only when"
+Decoder's ``count_q <= DEMOD_LAST`` stuck at   Four more carrier lookups follow the last active carrier. They read
+1 in the carrier lookup (mutant 92)            the zero padding of the carrier table, and their products reach the
+                                               match counts 2 to 8 cycles after the last count update, in the
+                                               search, where ``count_shift_q`` shifts the counts and no match is
+                                               added. The previous carrier that they leave is used only by carrier
+                                               0 of the next decode, which has no reference and is never counted
+Detector's ``step[5]`` inverted in the logic   The write halves are then set at step 5 and held through steps 9
+of ``product_halves`` (mutant 107)             and 11 of the same sample, from ``a_entry_half``. That flag and
+                                               ``b_entry_half`` reset together and toggle on the same gated edge,
+                                               so they are always equal, and the halves equal those of the RTL.
+                                               Taps come at least 8 cycles apart and only after the line zeroing
+                                               (the derotator's gap count and ``lines_ready``), so no other
+                                               sample's step and no zeroing falls between step 5 and step 11
 ============================================== ====================================================================
 
 4. Planted faults
@@ -371,11 +420,14 @@ Core reset synchronizer first stage stuck      The core leaves reset one edge ea
 
 Every sign-off run plants the faults below in a copy of the project and its
 build, one at a time, and fails unless each of them fails a check that passes
-on the clean copy. The first ten are small RTL changes kept as patches in
+on the clean copy. The first eleven are small RTL changes kept as patches in
 ``tests/faults/``. They are the changes of section 2, with the behaviour from
 before the fixes of R14 and R15 put back, the chain's reset value from before
-finding F5, and the RTL of releases 1.0 and 1.1 where findings F13 and F14
-changed it. The other five each damage one input of the project's own
+finding F5, the RTL of releases 1.0 and 1.1 where findings F13 and F14
+changed it, and a clock gate of release 3.0 opened a stage early. The
+patches apply to the gated RTL of release 3.0; those of ``last_pair_reversed``
+and ``p2_ready_1p1`` were rewritten for it, with the same changes of
+behaviour. The other five each damage one input of the project's own
 checks. The faults are listed in the following table with the runs or the
 check that caught them.
 
@@ -402,6 +454,9 @@ Fault                         Breaks                                     Caught 
                               free with its report (F14)
 ``p2_ready_late``             the P2 front end sees the decode result    ``review``, the first beat test
                               one cycle late
+``pair_gate_early``           the clock gate of the front end's pair     ``workload``, where the estimates differ from the
+                              word opens on the pilot stage, one cycle   model's
+                              before the pair (release 3.0)
 ``ring_status_unreset``       the core's sticky status bits have no      ``make check-xprop``, with ``ring_sdo`` unknown
                               reset
 ``routing_above_metal5``      the router's top layer is TopMetal1        ``make check-floorplan``, routing layers

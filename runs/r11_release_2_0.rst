@@ -288,8 +288,11 @@ time the log was opened; in a later clean checkout of d273568, built with
 missing and the target failed, although ``SIGNOFF PASS psync`` and every
 project check had passed. ``make metal-signoff`` on the same tree then gave
 ``SIGNOFF PASS psync-metal``. Release 3.0 makes the folder first and counts
-a missing status file as a failure; ``make rebuild-v2.0`` makes the folder
-in the release tree before it calls this release's target.
+a missing status file as a failure. The ``eco-metal`` target of this
+release, run after ``final`` alone as ``make rebuild-v2.0`` runs it, writes
+the cones of the changed registers into ``build/metal`` before its scratch
+base has made that folder, and stops there. ``make rebuild-v2.0`` makes both
+folders in the release tree before it calls this release's targets.
 
 9. Not checked
 ==============

@@ -247,7 +247,7 @@ with inputs such as ``car_tvalid`` and ``store_ready``, and a second gate
 in series on every gated branch, which adds about 0.3 ns of insertion
 delay where 0.6 ns is left to the limit, and skew where 0.12 ns is left.
 With the workload at 16.5 mW against the target of 31.3 mW, the unit gates
-are left as a candidate for the low-power derivative (section 10).
+are left as a candidate for the low-power derivative (section 11).
 
 2.2 SRAM write enables
 ----------------------
@@ -449,7 +449,7 @@ and an inverter.
     eco_spares: _32231_ (sg13g2_nand2b_1) built as inv + nand2
     eco_spares: _32259_ (sg13g2_or3_1) built as nor3 + inv
     eco_spares: _32261_ (sg13g2_or4_1) built as nor4 + inv
-    eco: 77 spares used, 4 inverters reused, 173 nets with changed pins rerouted, 1 other nets moved by the router
+    eco: 77 spares used, 4 inverters reused, 173 nets with changed pins rerouted, 2 other nets moved by the router
 
 The decoder's ``buffer_free`` flag has a cone of 69 cells in the gated
 netlist, against 9 in release 2.0's, because synthesis now builds the
@@ -458,9 +458,14 @@ of sharing the state register's next value. The fix therefore takes 77
 spares, and the groups beside the decoder ran out of nand2 and inverters:
 the farthest spare taken lies 500 um from its cone's place, beyond the
 plan's reach of 200 um, which assumes a need of half a group. Sign-off of
-``signoff/psync_metal.toml`` passed with the goal of 174 rerouted nets
-(173 and the router's neighbour), no cell added, removed, moved or resized,
-every frozen item held and func setup +1.226 ns, hold +0.135 ns.
+``signoff/psync_metal.toml`` passed with the goal of 175 rerouted nets
+(173 and two neighbours that the router moved), no cell added, removed,
+moved or resized, every frozen item held and func setup +1.141 ns, hold
++0.119 ns. The base is the one of section 10: the first release build
+found its clock tree 0.706 ns wide by the clock check, which the SRAM clock
+step of the tree stage now prevents. On the earlier base the same change
+took the same 77 spares and 173 nets, with one neighbour moved, and
+sign-off gave func setup +1.226 ns and hold +0.135 ns.
 ``r12_metal.png`` and ``r12_metal_zoom.png`` mark the spares and rerouted
 nets of the change.
 
@@ -510,3 +515,133 @@ count, and moves the report by 0.709 mW a bank. The workload power with the
 SRAMs counted by access is 48.25 mW for release 2.0 and 23.32 mW for
 release 3.0, 52% lower, against 63% by the report; the target of 31.3 mW is
 met either way.
+
+10. Release run
+===============
+
+Three release builds were started from clean clones, each with ``build/``
+linked to an empty folder, ``make -j2 signoff`` (8 threads) and ``make
+rebuild-v2.0`` beside it. The first two stopped on faults of the targets,
+which are fixed in the release commit.
+
+- Commit 4d2bbac. ``make rebuild-v2.0`` stopped in release 2.0's own
+  ``eco-metal`` target, which, run after ``final`` alone, writes the cones
+  of the changed registers into ``build/metal`` before its scratch base
+  has made that folder. The rebuild now makes that folder in the release
+  tree with ``build/signoff`` (commit 262501b). The build was stopped.
+- Commit 262501b. ``make -j2 signoff`` took 41 minutes. Both final DEFs
+  were byte-equal to those of the development tree (sha256 719ccbf4 for the
+  block, 5_2_eco e600cbea, rehearsal base 1ce23e36), and the run gave
+  ``SIGNOFF PASS psync: 32 passed; not applicable: frozen, levels`` and
+  ``SIGNOFF PASS psync-metal: 31 passed; not applicable: rebuilt, levels,
+  faults``, with every check of the block's layout passing but one, yet
+  the target failed twice. The request rate bench took no request, because
+  it left the new ``scan_en`` ports open and did not compile the gate
+  module ("RATE FAIL beats 1: only 0 of 6 requests taken after 103
+  cycles"), and the rehearsal's clock check failed on its scratch base:
+
+  .. code-block:: text
+
+      FAIL  skew             0.706 ns over 6195 sinks, 1.538 ns at u_p1det.u_product_line.u_macro/A_CLK to 2.244 ns at u_interp.buffer_count[1]$_DFF_PP0_/CLK, limit 0.600 ns
+
+  On that base the tree stage's SRAM step had hung bank 2's clock buffer on
+  a net driven by a sg13g2_buf_1 of the free branch's padding, which put
+  the 56 registers below it 0.27 ns late, from a register spread of 0.270
+  ns to 0.537 ns at the tree stage. The SRAM step now passes over a net
+  whose new load would spread the registers beyond the tree builder's bound
+  of 0.30 ns (commit fbf5646, specification, section 11). The block's tree stays
+  within the bound at every step, so its layout is unchanged (its tree
+  stage DEF byte-equal); the rehearsal's base gives 0.290 ns at the tree
+  stage and 0.452 ns by the routed clock check. The bench now ties
+  ``scan_en`` low (commit 09c68d2). Release 2.0's rebuild in this tree
+  gave both DEFs equal to R11's and its sign-off, below. The kit's extra
+  DRC rules ran clean on this build's GDS (57 minutes), whose final DEF is
+  the release's.
+- Commit 09c68d2, the release. ``make -j2 signoff`` took 39 minutes. Every final
+  DEF was byte-equal to the development tree's: the block's (719ccbf4, the
+  layout of sections 3 to 6) and the rehearsal's base (5_2_eco bad5312a)
+  and change (6ae12966), both rebuilt with the new SRAM clock step. The run
+  gave the following, and the clock check of the rehearsal's layout passed
+  with 0.452 ns of skew.
+
+  .. code-block:: text
+
+      PASS  record       18 of 18 items passed, 0 s
+      SIGNOFF PASS psync: 32 passed; not applicable: frozen, levels
+      SIGNOFF PASS psync-metal: 31 passed; not applicable: rebuilt, levels, faults
+      SCAN FLUSH PASS
+      XPROP PASS: 16 control outputs known
+      RATE PASS
+      PASS  insertion delay  2.103 ns at spare_43_core_flop_0/CLK, limit 2.700 ns
+      PASS  skew             0.492 ns over 6204 sinks, 1.611 ns at u_pairs.u_bank0.u_macro/A_CLK to 2.103 ns at spare_43_core_flop_0/CLK, limit 0.600 ns
+      PASS  gate enable      worst setup slack 1.576 ns at u_interp.g_buffer_entry[1].u_buffer_entry_gate.u_cell/GATE over 81 clock gates, limit 0.000 ns
+      clock_check: all 11 checks passed
+      PATTERNS PASS: 33 part A spectra, every result equal to the model
+      RESET TREE PASS
+      SPARES PASS
+      check_floorplan: all PASS
+      ABSTRACT PASS
+      VIEWS PASS  models within 3.0 % or 0.025 ns of the block at every port
+
+  Then ``signoff run signoff/psync.toml --release`` on the same checkout (21
+  minutes) gave ``SIGNOFF PASS psync: 32 passed; not applicable: frozen,
+  levels``, with the record at 18 of 18, all 17 planted faults caught and
+  nothing open. In the same checkout, beside it, ``make rebuild-v2.0``
+  rebuilt release 2.0 from its own commit with both final DEFs equal to
+  R11's; its sign-off was still running when this record was written.
+
+  The kit's extra DRC rules were run apart on the release
+  GDS (a copy of the configuration with ``extra_rules = true``, not
+  committed, ``--only drc -j 4``), beside the release run, and passed in 60
+  minutes:
+
+  .. code-block:: text
+
+      PASS  drc          3 of 3 items passed, 3604 s
+              note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+              note: density was not checked
+
+The continuous integration (``.ci/run`` with an empty HOME) passed on a
+clean clone of commit 2b39b37, which changes only a check's self-test
+against the release commit, in 7 minutes 43 seconds on the shared machine.
+
+11. Open and not checked
+========================
+
+No sign-off item is open. The following stay open or were not checked.
+
+- Bench time. The twelve runs take 34.5 s in the release build's sign-off, against
+  the 30 s that release 2.0 reached on a quieter machine. The gated clocks
+  cost the simulator about a fifth, and the locked testbench cannot change.
+  An idle machine was not measured.
+- Mutants. Five of the twenty control mutants survive in sign-off's own
+  draw (75%, target 70%). Two of the three new ones (92 and 107) cannot
+  change an output, as argued in the verification notes, section 3; the
+  third (93) is caught by the P1 decoder's pattern bench in CI, which
+  sign-off's check does not run. The arguments were made by reading, not
+  by a formal proof.
+- SRAM power. Sign-off counts an SRAM's internal power from its pins taken
+  as independent, which gives 2.93 mW where the access count gives 9.70
+  mW (section 9). Both workload figures meet the target.
+- Unit gates. The gate per unit above the group gates (section 2.1, about
+  1.5 mW at the workload) was assessed and not built, as a candidate for the
+  low-power derivative, together with the 161 free flops of the detector's
+  multiplier stage.
+- Step 2 of section 3 has no power figure, since its layout stopped in
+  global routing; steps 1 and 3 bracket it.
+- Spares. The rehearsal's fix takes spares up to 500 um from their cones,
+  beyond the plan's reach of 200 um, because the decoder's flag has a cone
+  of 69 cells in the gated netlist (section 7). Its timing passed.
+- Four detector gates open during the core reset for the simulator's sake
+  (specification, section 11.4). Two more gated registers have non-zero
+  reset values, the interpolator's ``active_bank`` and the front end's
+  ``reference``. By reading, each is loaded at the start of its request or
+  symbol before it is read, so a simulation that gives them no reset edge
+  still passes; no check looks for such registers.
+- The stage margins of ``flow/mode_margins.tcl`` rest on the routed
+  builds of R11 and this run; the tree stage's shift and capture recovery
+  margin was set from one measured gain (section 8).
+- The items of integration notes section 8 stay unchecked by sign-off
+  (crosstalk, electromigration, dynamic IR drop, metal density, the inside
+  of the SRAMs, antennas across the block's edge, the trunk's double
+  spacing).

@@ -26,6 +26,7 @@ R08   5d6327b    release     +1.143     0          +0.119     0          0      
 R09   66ea3ed    ECO 1       +1.143     0          +0.119     0          0        821,666        r09
 R10   873a1e5    ECO 2       +1.143     0          +0.119     0          0        821,698        r10
 R11   5d11089    release     +1.116     0          +0.129     0          0        850,313        r11
+R12   09c68d2    release     +1.049     0          +0.123     0          0        846,813        r12
 ===== ========== =========== ========== ========== ========== ========== ======== ============== =========
 
 R01 and R02 give the synthesized cell area, R03 and R04 the placed area with
@@ -44,4 +45,7 @@ layout, judged by its own configuration, and release 1.1. R10 is ECO 2
 (finding F14) patched onto R09's layout, judged the same way, and release
 1.2. R11 is release 2.0: the RTL with F13 to F16 fixed, laid out again with
 planned reset trees and spare cells, and the metal-only rehearsal on a
-scratch base.
+scratch base. R12 is release 3.0: the same function with 81 clock
+gates, laid out again with the gates placed by their registers, the
+workload at 16.55 mW against R11's 44.79 mW, and the rehearsal rebuilt on
+it.
