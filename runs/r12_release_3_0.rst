@@ -529,9 +529,10 @@ which are fixed in the release commit.
   of the changed registers into ``build/metal`` before its scratch base
   has made that folder. The rebuild now makes that folder in the release
   tree with ``build/signoff`` (commit 262501b). The build was stopped.
-- Commit 262501b. ``make -j2 signoff`` took 41 minutes. Both final DEFs
-  were byte-equal to those of the development tree (sha256 719ccbf4 for the
-  block, 5_2_eco e600cbea, rehearsal base 1ce23e36), and the run gave
+- Commit 262501b. ``make -j2 signoff`` took 41 minutes. The DEFs were
+  byte-equal to those of the development tree (sha256 719ccbf4 for the
+  block's final DEF, e600cbea for its 5_2_eco, 1ce23e36 for the rehearsal
+  base's 5_2_eco), and the run gave
   ``SIGNOFF PASS psync: 32 passed; not applicable: frozen, levels`` and
   ``SIGNOFF PASS psync-metal: 31 passed; not applicable: rebuilt, levels,
   faults``, with every check of the block's layout passing but one, yet
@@ -549,16 +550,19 @@ which are fixed in the release commit.
   the 56 registers below it 0.27 ns late, from a register spread of 0.270
   ns to 0.537 ns at the tree stage. The SRAM step now passes over a net
   whose new load would spread the registers beyond the tree builder's bound
-  of 0.30 ns (commit fbf5646, specification, section 11). The block's tree stays
-  within the bound at every step, so its layout is unchanged (its tree
-  stage DEF byte-equal); the rehearsal's base gives 0.290 ns at the tree
-  stage and 0.452 ns by the routed clock check. The bench now ties
-  ``scan_en`` low (commit 09c68d2). Release 2.0's rebuild in this tree
-  gave both DEFs equal to R11's and its sign-off, below. The kit's extra
-  DRC rules ran clean on this build's GDS (57 minutes), whose final DEF is
-  the release's.
-- Commit 09c68d2, the release. ``make -j2 signoff`` took 39 minutes. Every final
-  DEF was byte-equal to the development tree's: the block's (719ccbf4, the
+  of 0.30 ns (commit fbf5646, specification, section 11). The block's tree
+  stays within the bound at every step, so its layout is unchanged (its
+  tree stage DEF byte-equal); the rehearsal's base gives 0.290 ns at the
+  tree stage and 0.452 ns by the routed clock check. The bench now ties
+  ``scan_en`` low (commit 09c68d2). In this tree ``make rebuild-v2.0``
+  gave both of release 2.0's DEFs equal to R11's, ``SIGNOFF PASS psync:
+  31 passed; not applicable: lock, frozen, levels`` and ``SIGNOFF PASS
+  psync-metal: 30 passed; not applicable: lock, rebuilt, levels, faults``,
+  with 2.0's own checks passing (81 minutes beside the other runs). The
+  kit's extra DRC rules ran clean on this build's GDS (57 minutes), whose
+  final DEF is the release's.
+- Commit 09c68d2, the release. ``make -j2 signoff`` took 39 minutes.
+  Every DEF was byte-equal to the development tree's: the block's (719ccbf4, the
   layout of sections 3 to 6) and the rehearsal's base (5_2_eco bad5312a)
   and change (6ae12966), both rebuilt with the new SRAM clock step. The run
   gave the following, and the clock check of the rehearsal's layout passed
@@ -587,8 +591,19 @@ which are fixed in the release commit.
   minutes) gave ``SIGNOFF PASS psync: 32 passed; not applicable: frozen,
   levels``, with the record at 18 of 18, all 17 planted faults caught and
   nothing open. In the same checkout, beside it, ``make rebuild-v2.0``
-  rebuilt release 2.0 from its own commit with both final DEFs equal to
-  R11's; its sign-off was still running when this record was written.
+  rebuilt release 2.0 from its own commit (79 minutes on the shared
+  machine):
+
+  .. code-block:: text
+
+      EQUAL  build/releases/v2.0/build/flow/def/6_final.def  5058e064e507884edac118a77b202eab6b89b1ea7fb70928af1e60a97e678334
+      EQUAL  build/releases/v2.0/build/metal/base/results/ihp-sg13g2/psync/metal/6_final.def  d1222cca9e2f86ca97bf8ed8f3e36888c9b305a2c19cb74aa106125463117215
+      SIGNOFF PASS psync: 31 passed; not applicable: lock, frozen, levels
+      SIGNOFF PASS psync-metal: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+  and release 2.0's own checks passed. The lock check is not applicable in
+  a folder under ``build/``, where the locked limits are not found; the
+  limits file of release 2.0 equals the locked one.
 
   The kit's extra DRC rules were run apart on the release
   GDS (a copy of the configuration with ``extra_rules = true``, not

@@ -59,7 +59,8 @@ project check passing, and was judged with
 `signoff run signoff/psync.toml --release`: SIGNOFF PASS with nothing
 open. The kit's extra DRC rules ran clean on the same GDS in a separate
 run, and `make rebuild-v2.0` in the same checkout rebuilt release 2.0 with
-both final DEFs equal to R11's. Two earlier release builds found faults of
+both final DEFs equal to R11's and SIGNOFF PASS for its block and
+rehearsal. Two earlier release builds found faults of
 the targets (the rebuild of 2.0, the request rate bench and the clock
 step of the rehearsal's base), which were fixed before the release commit
 without a change to the block's layout. Run record R12 gives the analysis
@@ -162,10 +163,13 @@ runs, and sign-off gave `SIGNOFF PASS psync-eco2: 32 passed; not
 applicable: lock, levels`, with every check of the project passing. The
 same target run again in the clean checkout of release 2.0 took 101
 minutes beside the release run, with the same DEFs and verdict (run record
-R11, section 8). Sign-off's lock check looks for the locked limits beside the
-project's root, so in a folder under `build/` it finds none and reports
-itself as not applicable; the limits file of each release commit is equal
-to the locked one.
+R11, section 8). In the release run of 3.0, `make rebuild-v2.0` in the
+clean checkout of release 3.0 took 79 minutes beside the other runs, with
+both DEFs equal to R11's, `SIGNOFF PASS psync: 31 passed` and `SIGNOFF
+PASS psync-metal: 30 passed` (run record R12, section 10). Sign-off's lock
+check looks for the locked limits beside the project's root, so in a folder
+under `build/` it finds none and reports itself as not applicable; the
+limits file of each release commit is equal to the locked one.
 
 ### Release 2.0
 
