@@ -616,6 +616,13 @@ which are fixed in the release commit.
               note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
               note: density was not checked
 
+The release build's record check passed against the rehearsal's rows of
+``runs/signoff.csv`` from the earlier base, which lie within its bounds.
+Those rows were then renewed by ``signoff run signoff/psync_metal.toml
+--record`` in the development tree, on the same layout (final DEF
+6ae12966), which gave ``SIGNOFF PASS psync-metal: 30 passed; not
+applicable: rebuilt, levels, faults, record`` and wrote 16 figures.
+
 The continuous integration (``.ci/run`` with an empty HOME) passed on a
 clean clone of commit 2b39b37, which changes only a check's self-test
 against the release commit, in 7 minutes 43 seconds on the shared machine.

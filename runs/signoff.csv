@@ -50,16 +50,16 @@ psync-eco2,wire_length_um,2.76657e+06
 psync-metal,bench_p1_decode_cycles,8819
 psync-metal,bench_p2_symbol_cycles,6961
 psync-metal,bench_req_latency_cycles,10
-psync-metal,cell_area_um2,854849
+psync-metal,cell_area_um2,839087
 psync-metal,core_area_um2,5.44041e+06
 psync-metal,die_area_um2,5.54207e+06
 psync-metal,excepted_endpoints,15684
 psync-metal,exceptions,12
-psync-metal,hold_slack_ns,0.135383
+psync-metal,hold_slack_ns,0.119144
 psync-metal,max_delays_ns,9.7
 psync-metal,period_ns,9.708
-psync-metal,power_mw,16.2755
-psync-metal,setup_slack_ns,1.22618
+psync-metal,power_mw,16.2854
+psync-metal,setup_slack_ns,1.14077
 psync-metal,synth_cells,37488
 psync-metal,timed_endpoints,48681
-psync-metal,wire_length_um,2.67958e+06
+psync-metal,wire_length_um,2.65691e+06
