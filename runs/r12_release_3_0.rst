@@ -625,7 +625,9 @@ applicable: rebuilt, levels, faults, record`` and wrote 16 figures.
 
 The continuous integration (``.ci/run`` with an empty HOME) passed on a
 clean clone of commit 2b39b37, which changes only a check's self-test
-against the release commit, in 7 minutes 43 seconds on the shared machine.
+against the release commit, in 7 minutes 43 seconds on the shared machine,
+and again on commit f3f7edc, with this record's documents and the renewed
+rows, in 7 minutes 39 seconds.
 
 11. Open and not checked
 ========================
