@@ -267,7 +267,9 @@ foreach entry $::psync_sram_clock_pins {
     set ranked [lsort -real -index 0 $ranked]
 
     set spread_before [register_spread]
+    set spread_limit  [expr {max($skew_bound, $spread_before + 0.010)}]
     set placed 0
+    set fallback {}
     foreach item $ranked {
         set net [lindex $item 1]
         if {[net_loads $net] >= 8} continue
@@ -276,14 +278,19 @@ foreach entry $::psync_sram_clock_pins {
                         -location $location -buffer_name ${name}_clock -net_name ${name}_clock]
         set buffer [$block findInst [get_full_name $buffer]]
         estimate_parasitics -placement
-        set lead [expr {[latest_arrival $readers] - [mid_arrival $name/$pin_name]}]
-        if {$lead >= $lead_min && $lead <= $lead_max
-            && [register_spread] <= max($skew_bound, $spread_before + 0.010)} {
+        set lead   [expr {[latest_arrival $readers] - [mid_arrival $name/$pin_name]}]
+        set spread [register_spread]
+        if {$lead >= $lead_min && $lead <= $lead_max && $spread <= $spread_limit} {
             puts [format "cts_post: %s/%s on %s, %.3f ns ahead of %d readers" \
                       $name $pin_name [$net getName] $lead [llength $readers]]
             set placed 1
             break
         }
+        if {$lead >= 0.0 && $lead < $lead_min && $spread <= $spread_limit
+            && ($fallback eq "" || $lead > [lindex $fallback 1])} {
+            set fallback [list $net $lead]
+        }
+
         # Too early, too late or spreading the registers: take the buffer out
         # and try the next net
         set buffer_net [[$buffer findITerm X] getNet]
@@ -291,9 +298,25 @@ foreach entry $::psync_sram_clock_pins {
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $buffer_net
     }
+
+    # Where every net misses, the pin takes the net that leaves it latest
+    # ahead of its readers without spreading them. The pin then has less
+    # hold margin than aimed at, and the timing repair below buffers the
+    # SRAM's inputs where it falls short.
+    if {!$placed && $fallback ne ""} {
+        lassign $fallback net lead
+        $iterm connect $net
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $name/$pin_name] \
+            -location $location -buffer_name ${name}_clock -net_name ${name}_clock
+        estimate_parasitics -placement
+        set lead [expr {[latest_arrival $readers] - [mid_arrival $name/$pin_name]}]
+        puts [format "cts_post: %s/%s on %s, %.3f ns ahead of %d readers, short of the %.2f ns aimed at" \
+                  $name $pin_name [$net getName] $lead [llength $readers] $lead_min]
+        set placed 1
+    }
     if {!$placed} {
-        error "cts_post: no tree net puts $name/$pin_name within $lead_max ns ahead of its readers\
-               without spreading the registers"
+        error "cts_post: no tree net puts $name/$pin_name ahead of its readers without spreading\
+               the registers"
     }
 }
 
