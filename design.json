@@ -34,7 +34,6 @@
     "seconds": 15,
     "plusargs": [
       "+test=workload",
-      "+test=stalls +seed=1",
       "+test=core_reset",
       "+test=core_reset +stall=1 +seed=3",
       "+test=ring_reset",
@@ -44,6 +43,7 @@
       "+test=p1offsets",
       "+test=protocol",
       "+test=protocol +stall=1 +seed=5",
+      "+test=p2_numbering",
       "+test=review"
     ]
   },

@@ -180,6 +180,11 @@ testbenches and the flow. They are listed with the same columns.
      - low
      - The rate is stated: back-to-back requests of N beats are taken every max(N, 3) cycles and read in N of them (specification 8.2, integration notes 9). The gap stays. Removing it needs a request that can wait in the request register while the one ahead waits to issue: a load enable on the 52 flops of the pair and bank stage, a held valid flag, a longer ``req_ready`` term and the error and stale events moved with the request, a few tens of gates and no new data registers (an estimate, not built). The 10-cycle latency bound and the release and timeout windows, which the testbench holds, would then have to be shown again. Requests of three beats or more gain nothing from it.
      - ``make check-request-rate`` in CI: bench ``psync_request_rate_tb`` on the pair store and interpolator, back-to-back requests of 1, 2, 3, 4, 5, 8, 64 and 256 beats, with the spacing of handshakes, bank reads and estimate beats held to the stated rate. It fails on the rate that release 2.0 stated, with "RATE FAIL beats 1: handshakes 1 and 2 are 3 cycles apart, stated 1" (``make check-request-rate-selftest``).
+   * - F18
+     - A part A decoded and held, the store EMPTY, then a 1K P2 symbol with ``car_tuser`` 0x19 (code 1 with the extended bit, so malformed) and a well-formed 1K symbol. The front end numbered a symbol only when it had room for it, and took 1K to 4K with the extended bit for a reserved code, so the malformed symbol took no l and the next one took l = 0 instead of 1: every estimate of it came out negated (H1 (-1174, -354) where (1174, 354) is due), and so did every later symbol of the frame whose PN bit differs. A 32K symbol past its N\ :sub:`P2` between two 1K symbols took no l either, and a 1K symbol with the extended bit while no result was held set ``car_error`` without ``p2_dropped``.
+     - high
+     - Every first beat with a P2 code (1 to 6, with or without the extended bit) that is taken while a result is held advances the count, which stops at 16. Admission is by l below N\ :sub:`P2` of the symbol's own size, as before. A 1K to 4K symbol with the extended bit counts as a P2 symbol for ``p2_dropped`` and stays malformed (specification 6.5). New layout, release 3.1.
+     - bench ``p2_numbering`` (1K, 2K and 4K frames with extended-bit symbols, sizes past their own N\ :sub:`P2`, 32 numbered symbols after one decode, status after each), which fails on release 3.0 with "estimate beat 0 (request 0, beat 0) differs"; planted fault ``p2_numbering_3p0``; ``make check-ring-tail``. The testbench's ``ring`` run still expects ``car_error`` alone for the extended-bit symbol, and stays open (verification notes, section 1).
 
 3. Second plan review
 =====================

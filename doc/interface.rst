@@ -148,7 +148,7 @@ Bits      Field              Reset     Meaning
 [29:16]   store_timeout      0x0190    store timeout in units of 1,024 cycles, 0 for none
 [30]      loop_en            1         frequency loop enabled
 [31]      reserved           0
-[32]      p2_dropped         0         a P2 symbol was dropped (no decode result held)
+[32]      p2_dropped         0         a P2 symbol was dropped (specification, section 6.5)
 [33]      store_timeout_hit  0         the store was released by its timeout
 [34]      car_error          0         a malformed carrier symbol (section 4.2)
 [35]      req_error          0         a request with k\ :sub:`0` above K\ :sub:`max`

@@ -380,9 +380,12 @@ A decode result is held from a successful decode until the next core reset,
 the next detection, or a failed decode. It admits N\ :sub:`P2` P2 symbols
 (section 6.6, for the size of each symbol), numbered l = 0 onwards. Every
 symbol with a P2 code that begins while a result is held takes the next l,
-also one that turns out malformed. A P2 symbol that arrives while no result
-is held, or after N\ :sub:`P2` symbols, is accepted at full rate and dropped,
-and the sticky status bit ``p2_dropped`` is set. A detection in the cycle in
+also one that turns out malformed or is dropped. A 1K to 4K symbol with the
+extended bit has a P2 code, so it takes its l and counts as a P2 symbol for
+``p2_dropped`` although it is malformed. A P2 symbol that arrives while no
+result is held, or whose l is N\ :sub:`P2` of its own size or more, is
+accepted at full rate and dropped, and the sticky status bit ``p2_dropped``
+is set. A detection in the cycle in
 which a P2 symbol's first beat is taken clears the result first, so that
 symbol is dropped too.
 

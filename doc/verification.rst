@@ -48,7 +48,6 @@ Run                              Adds
 ================================ ===================================================================
 ``workload``                     P1, part A, a 32K extended MISO P2 symbol and a sweep of every
                                  carrier; prints the three FIGURE lines
-``stalls +seed=1``               the workload under random gaps on every valid and back-pressure
 ``core_reset``                   core resets in mid-P1, between P1 and P2, in mid-P2 and mid-request
 ``core_reset +stall=1 +seed=3``  the same under stalls
 ``ring_reset``                   ring resets during transfers; core traffic and configuration kept;
@@ -64,11 +63,36 @@ Run                              Adds
 ``protocol``                     P2 with no result, reserved codes, short part A, a request above
                                  K\ :sub:`max`, store timeouts, a one-beat and a three-beat P2 symbol
 ``protocol +stall=1 +seed=5``    the same under stalls
+``p2_numbering``                 P2 numbering in 1K, 2K and 4K frames and across sizes: 1K to 4K
+                                 symbols with the extended bit (malformed, yet numbered), symbols
+                                 past their own N\ :sub:`P2`, code 7 and part A with the extended
+                                 bit (not numbered), 32 numbered symbols after one decode, and the
+                                 same symbols with no result held, with a status read after each
 ``review``                       seven directed tests of the pair store, the ring and the core reset,
                                  then the first beat after a decode result (finding F14, section 2)
 ================================ ===================================================================
 
 The review findings map to these runs as ``doc/design_review.rst`` gives.
+
+The bench takes at most twelve runs, so two more stand in the sign-off
+configuration as an extra bench: ``stalls +seed=1``, the workload under
+random gaps on every valid and back-pressure on every ready, and
+``p2_numbering +stall=1 +seed=6``. Sign-off's coverage and mutant checks run
+them, its bench check and its gate-level runs do not, and a release run
+leaves them out.
+
+The ``ring`` run stops at its second malformed symbol. It expects
+``car_error`` alone (status 0004) for a 1K P2 symbol with the extended bit
+while no decode result is held, where specification 6.5 sets ``p2_dropped``
+as well (0005), as the design does. The run, and with it sign-off's coverage
+and mutant checks, which need every run to pass, stay open in
+``tb/pending``. ``make check-ring-tail`` runs a copy of the testbench with
+that one expected status changed (``tests/ring_tail/extended_bit_status.patch``),
+so that the rest of the ring run's tail (the other malformed symbols, both
+resets during a transfer, the detection on silent input of finding F16 and
+the fresh configuration after a core reset) is still checked. It passes on
+the design, and its self-test requires it to fail on the release 3.0 front
+end. It runs in CI and in ``make signoff``.
 
 The twelve runs are meant to take less than 30 s together. Most of it goes to
 two sweeps whose length is set by the design. Every core reset point of the

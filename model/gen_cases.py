@@ -124,9 +124,8 @@ class Case:
         out = []
         for word in words:
             if self.symbol_tag is None:
-                code = (word >> 112) & 7
                 self.symbol_tag = (self.tag + 8) % 16
-                if 1 <= code <= 6:
+                if model.has_p2_code(word >> 112):
                     self.symbol_tag = self.p2_count % 16
                     self.tag = self.symbol_tag
                     self.p2_count += 1
@@ -259,7 +258,8 @@ class Receiver:
         self.count = 0
 
     def p2_symbol(self, size):
-        """l of an admitted P2 symbol, or None when it is dropped."""
+        """l of a symbol with a P2 code, or None when it is dropped for want
+        of a result or of room. A malformed one takes its l all the same."""
         if self.held is None:
             return None
         symbol = self.count
@@ -1262,6 +1262,175 @@ def case_first_beat():
     case.write()
 
 
+# ============================================================================
+# P2 numbering
+# ============================================================================
+
+RESERVED_BEATS = 12
+
+
+def numbered_symbol(case, receiver, rng, channels, size, offset, expected, requests=None):
+    """A well-formed P2 symbol that must take l = expected, read and released."""
+    symbol = receiver.p2_symbol(size)
+    assert symbol == expected, (size, symbol, expected)
+    kmax = figures.k_max(size, False)
+    h1, h2 = channels[size]
+    beats = p2_symbol(rng, size, False, symbol, offset, h1, h2)
+    tuser = model.p2_tuser(size, False)
+    pairs = model.p2_pairs(beats, tuser, offset, symbol)
+    if requests is None:
+        middle = int(rng.integers(0, kmax - 16))
+        requests = [model.Request(0, 4), model.Request(middle, 4), model.Request(kmax - 7, 2, True)]
+    case.beats(model.car_words(beats, tuser))
+    case.requests(requests, pairs, kmax)
+    case.wait_est()
+
+
+def dropped_symbol(case, receiver, rng, size, offset):
+    """A well-formed P2 symbol with no result held or no room left."""
+    held = receiver.held is not None
+    assert receiver.p2_symbol(size) is None
+    symbol = receiver.count - 1 if held else 0
+    beats = p2_symbol(rng, size, False, symbol, offset, FLAT_H1, FLAT_H2)
+    words = model.car_words(beats, model.p2_tuser(size, False))
+    case.beats(words)
+    case.wait_car(len(words))
+    return STATUS_P2_DROPPED
+
+
+def extended_symbol(case, receiver, rng, size, offset, expected, beats=None):
+    """A 1K to 4K P2 symbol with the extended bit, which is malformed but
+    takes l = expected, or is dropped for want of a result or of room."""
+    tuser = model.p2_tuser(size, False) | 8
+    assert model.has_p2_code(tuser) and model.symbol_kind(tuser) is None
+    symbol = receiver.p2_symbol(size)
+    assert symbol == expected, (size, symbol, expected)
+    bins = p2_symbol(rng, size, False, 0 if symbol is None else symbol, offset, FLAT_H1, FLAT_H2,
+                     beats=beats)
+    words = model.car_words(bins, tuser)
+    case.beats(words)
+    case.wait_car(len(words))
+    return STATUS_CAR_ERROR | (STATUS_P2_DROPPED if symbol is None else 0)
+
+
+def reserved_symbol(case, rng):
+    tuser = 7
+    assert not model.has_p2_code(tuser)
+    case.beats(model.car_words(rng.integers(-8192, 8192, (RESERVED_BEATS, 4, 2)), tuser))
+    case.wait_car(RESERVED_BEATS)
+    return STATUS_CAR_ERROR
+
+
+def extended_part_a(case, rng):
+    """A decodable part A with the extended bit, which must not be decoded."""
+    spectrum = p1a_spectrum(rng, 0, s2=S2_OF_SIZE[1024])
+    assert model.p1_decode(spectrum).ok
+    tuser = 8
+    assert not model.has_p2_code(tuser) and model.symbol_kind(tuser) is None
+    words = model.car_words(np.asarray(spectrum).reshape(256, 4, 2), tuser)
+    case.beats(words)
+    case.wait_car(len(words))
+    return STATUS_CAR_ERROR
+
+
+def numbering_channels(rng, sizes):
+    return {size: (channel(rng, size, figures.k_max(size, False)),
+                   channel(rng, size, figures.k_max(size, False))) for size in sizes}
+
+
+def case_p2_numbering():
+    """Symbols with a P2 code that are not admitted still take their l:
+    the extended bit on 1K to 4K symbols, and sizes past their own N_P2
+    between admitted symbols."""
+    rng = np.random.default_rng(111)
+    case = Case("p2_numbering")
+    receiver = Receiver()
+    case.ring([ring_word()])
+
+    # 1K frame, extended bit at l = 0
+    size, offset = 1024, 0
+    channels = numbering_channels(rng, (size,))
+    review_decode(case, receiver, rng, offset, size)
+    case.read_status(STATUS_DECODED | extended_symbol(case, receiver, rng, size, offset, 0))
+    numbered_symbol(case, receiver, rng, channels, size, offset, 1, [model.Request(0, 8, True)])
+    for symbol in range(2, figures.N_P2[size]):
+        numbered_symbol(case, receiver, rng, channels, size, offset, symbol)
+    case.read_status(dropped_symbol(case, receiver, rng, size, offset))
+
+    # out of room
+    case.read_status(extended_symbol(case, receiver, rng, size, offset, None))
+    case.read_status(reserved_symbol(case, rng))
+    case.read_status(extended_part_a(case, rng))
+
+    # A count that wrapped at 32 would admit the 1K symbol after these.
+    events = 0
+    while receiver.count < 32:
+        events |= extended_symbol(case, receiver, rng, size, offset, None, beats=1)
+    case.read_status(events)
+    case.read_status(dropped_symbol(case, receiver, rng, size, offset))
+
+    # 2K frame, extended bit at l = 2
+    size, offset = 2048, 3
+    channels = numbering_channels(rng, (size,))
+    review_decode(case, receiver, rng, offset, size)
+    for symbol in range(2):
+        numbered_symbol(case, receiver, rng, channels, size, offset, symbol)
+    case.read_status(STATUS_DECODED | extended_symbol(case, receiver, rng, size, offset, 2))
+
+    # Code 7 and part A take no l, so l = 3 comes next.
+    case.read_status(reserved_symbol(case, rng) | extended_part_a(case, rng))
+    for symbol in range(3, figures.N_P2[size]):
+        numbered_symbol(case, receiver, rng, channels, size, offset, symbol)
+    case.read_status(dropped_symbol(case, receiver, rng, size, offset))
+
+    # 4K frame, extended bit in the last slot
+    size, offset = 4096, -64
+    channels = numbering_channels(rng, (size,))
+    review_decode(case, receiver, rng, offset, size)
+    for symbol in range(3):
+        numbered_symbol(case, receiver, rng, channels, size, offset, symbol)
+    case.read_status(STATUS_DECODED | extended_symbol(case, receiver, rng, size, offset, 3))
+    case.read_status(dropped_symbol(case, receiver, rng, size, offset))
+    case.read_status(extended_symbol(case, receiver, rng, size, offset, None))
+
+    # mixed sizes
+    offset = 1
+    channels = numbering_channels(rng, (1024, 2048))
+    review_decode(case, receiver, rng, offset, 1024)
+    numbered_symbol(case, receiver, rng, channels, 1024, offset, 0)
+
+    # 32K and 8K symbols past their own N_P2 still take l = 1 and 3.
+    case.read_status(STATUS_DECODED | dropped_symbol(case, receiver, rng, 32768, offset))
+    numbered_symbol(case, receiver, rng, channels, 1024, offset, 2)
+    events = dropped_symbol(case, receiver, rng, 8192, offset)
+    numbered_symbol(case, receiver, rng, channels, 2048, offset, 4)
+    case.read_status(events)
+
+    # no result held
+    case.core_reset()
+    receiver.reset()
+    size, offset = 1024, 0
+    case.read_status(STATUS_CORE_RESET | extended_symbol(case, receiver, rng, size, offset, None))
+    case.read_status(reserved_symbol(case, rng))
+    case.read_status(extended_part_a(case, rng))
+
+    # failed decode
+    spectrum = noise_spectrum(rng)
+    result = model.p1_decode(spectrum)
+    assert not result.ok
+    receiver.decode(result)
+    case.beats(p1a_words(spectrum))
+    case.wait_p1([result.p1_word])
+    case.read_status(STATUS_DECODE_FAIL | extended_symbol(case, receiver, rng, 2048, offset, None))
+
+    # recovery
+    channels = numbering_channels(rng, (size,))
+    review_decode(case, receiver, rng, offset, size)
+    numbered_symbol(case, receiver, rng, channels, size, offset, 0)
+    case.status(STATUS_DECODED)
+    case.write()
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     case_workload()
@@ -1273,6 +1442,7 @@ def main():
     case_ring()
     case_review()
     case_first_beat()
+    case_p2_numbering()
     return 0
 
 

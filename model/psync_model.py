@@ -399,6 +399,13 @@ def symbol_kind(tuser):
     return size, bool(extended), figures.k_max(size, bool(extended))
 
 
+def has_p2_code(tuser):
+    """True for size codes 1 to 6 whatever the extended bit. A 1K to 4K
+    symbol with the extended bit is malformed, but it still takes the next l
+    and, with no result held or no room left, sets p2_dropped."""
+    return (tuser & 7) in SIZE_CODES
+
+
 def p2_tuser(size, extended, tag=0):
     return CODE_OF_SIZE[size] | (8 if extended else 0) | ((tag & 15) << 4)
 

@@ -364,6 +364,17 @@ def test_malformed_symbols():
     assert model.p2_pairs(beats, tuser | 8, 0, 0) is None
 
 
+def test_p2_codes():
+    for code in range(1, 7):
+        assert model.has_p2_code(code) and model.has_p2_code(0xF8 | code)
+    for tuser in (0x00, 0x07, 0x08, 0x0F, 0xC8):
+        assert not model.has_p2_code(tuser)
+
+    # malformed, yet numbered
+    for tuser in (0x19, 0x1A, 0x1B):
+        assert model.has_p2_code(tuser) and model.symbol_kind(tuser) is None
+
+
 def test_unit_views():
     rng = np.random.default_rng(19)
     spectrum = cases.p1a_spectrum(rng, -5, s1=2, s2=7)

@@ -224,9 +224,11 @@ module psync_p2fe
         offset_low <= dec_data[31:30];
       end
 
+      // The count stops at 16, above every N_P2, so it never wraps back
+      // into the admitted range.
       if (dec_stb) begin
         symbol_count <= '0;
-      end else if (admit_counted) begin
+      end else if (admit_counted & ~symbol_count[4]) begin
         symbol_count <= symbol_count + 5'd1;
       end
     end
@@ -250,6 +252,7 @@ module psync_p2fe
 
   // first beat decode
   logic [2:0]   first_code;
+  logic         first_p2_code;
   logic         first_bad_code;
   logic         first_is_part;
   logic [14:0]  first_kmax;
@@ -260,6 +263,7 @@ module psync_p2fe
 
   assign first_code     = beat_user[2:0];
   assign first_is_part  = beat_user == 4'd0;
+  assign first_p2_code  = (first_code != 3'd0) & (first_code != 3'd7);
   assign first_kmax     = kmax(beat_user);
   assign first_bad_code = ~first_is_part & (first_kmax == 15'd0);
   assign expected_last  = first_is_part ? PART_A_LAST : first_kmax[14:2];
@@ -351,8 +355,9 @@ module psync_p2fe
   assign part_aborted    = p1a_abort;
   assign part_completed  = p1a_last;
   assign p2_not_admitted = beat_valid & beat_first & ~first_is_part & ~admit;
-  // Every P2 symbol with room takes the next l, a one-beat one included.
-  assign admit_counted   = beat_valid & beat_first & ~first_is_part & ~first_bad_code & room;
+  // Every symbol with a P2 code takes the next l while a result is held,
+  // a malformed or dropped one included.
+  assign admit_counted   = beat_valid & beat_first & first_p2_code & result_held;
 
   // Event flags
   always_ff @(posedge clk or negedge rst_n) begin
@@ -375,7 +380,8 @@ module psync_p2fe
 
       if (beat_valid & beat_first) begin
         if (first_bad_code) begin
-          ev_car_error <= 1'b1;
+          ev_car_error  <= 1'b1;
+          ev_p2_dropped <= first_p2_code & ~room;
         end else if (first_is_part) begin
           p1a_valid <= ~length_error;
           p1a_first <= ~length_error;

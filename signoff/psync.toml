@@ -108,6 +108,18 @@ reason = "configuration and status words, held from the request until the acknow
 extra_rules = false
 
 # -----------------------------------------------------------------------------
+# Testbench runs beyond the twelve of the design file
+# -----------------------------------------------------------------------------
+
+# The bench takes twelve runs, so the workload under stalls and the P2
+# numbering case under stalls run here, for coverage and mutants.
+[[extra_bench]]
+top       = "psync_tb"
+files     = ["tb/psync_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=stalls +seed=1", "+test=p2_numbering +stall=1 +seed=6"]
+
+# -----------------------------------------------------------------------------
 # Faults
 # -----------------------------------------------------------------------------
 
@@ -167,11 +179,20 @@ patch = "tests/faults/p2_ready_late.patch"
 fails = "bench:run/test=review"
 
 # The release 1.2 CORDIC, which turns a zero correlation vector (finding
-# F16)
+# F16). The ring run's tail catches it, and while the ring run stops at its
+# extended-bit status the project's own copy of that run does.
 [[fault]]
-name  = "zero_vector_turns"
-patch = "tests/faults/zero_vector_turns.patch"
-fails = "bench:run/test=ring"
+name    = "zero_vector_turns"
+patch   = "tests/faults/zero_vector_turns.patch"
+command = "make check-ring-tail"
+says    = "BENCH FAIL frequency word moved by a detection on silent input"
+
+# The release 3.0 front end, which numbers a P2 symbol only when it admits
+# it, which the P2 numbering test must catch
+[[fault]]
+name  = "p2_numbering_3p0"
+patch = "tests/faults/p2_numbering_3p0.patch"
+fails = "bench:run/test=p2_numbering"
 
 # A clock gate that opens one stage early, which the workload must catch
 [[fault]]
