@@ -314,7 +314,11 @@ The ring is a 48-bit shift register on ``ring_clk``, whose map is given in the
 Puckerbrush-PSYNC interface, section 3. The host programs it in the following
 order:
 
-1. Release both resets with both clocks running.
+1. Release both resets with both clocks running, and let two ``ring_clk``
+   edges pass after ``ring_rst_n`` rises. The ring reset is released through
+   a two-flop synchronizer, so the chain ignores ``ring_sen`` and
+   ``ring_upd`` on those two edges, and a word shifted from the first of
+   them loses its first bits without any sign at the ports.
 2. Shift 48 bits in with ``ring_sen`` high. Bit 47 takes ``ring_sdi`` and
    the chain moves towards bit 0, so bit 0 of the word is sent first.
 3. Give one ``ring_clk`` edge with ``ring_upd`` high and ``ring_sen`` low.
@@ -555,6 +559,10 @@ The chip must add the following, which the block does not hold:
 - Test patterns. The block is delivered with stitched chains and no ATPG
   patterns or fault coverage. The specification names none, so patterns are
   made at the chip from the hand-off netlist and constraints.
+- A sample buffer ahead of ``smp_in``. After a detection no sample is
+  accepted for 54 cycles (Puckerbrush-PSYNC interface, section 4.1), in which about five
+  tuner samples arrive at 9.14 MS/s, so the chip must hold them until
+  ``smp_in_ready`` returns.
 - The clock generator and its tree balanced against the block's latency
   (section 3.1), and the functional values of ``scan_mode`` and ``scan_en``.
 

@@ -140,6 +140,10 @@ and loads bits [47:32] with the status gathered since the previous update,
 which is then cleared. A ring reset loads the configuration bits of the
 chain with the reset values of the table below and clears its status bits,
 so an update sent before any shift gives the core the reset configuration.
+The ring reset is released through a two-flop synchronizer on ``ring_clk``,
+so the chain ignores ``ring_sen`` and ``ring_upd`` on the first two
+``ring_clk`` edges after ``ring_rst_n`` rises. The third edge is the first
+that shifts or updates.
 
 ========= ================== ========= =============================================================
 Bits      Field              Reset     Meaning
@@ -171,9 +175,12 @@ transfer after a core reset, the core uses the reset values.
 -----------
 
 Samples leave in the order in which they arrive. At most one sample is in
-flight, and a sample is accepted at most once in 8 cycles. During the cycles
-after a detection in which the fine offset is computed and loaded, no sample
-is accepted.
+flight, and a sample is accepted at most once in 8 cycles. After a detection
+no sample is accepted while the fine offset is computed and loaded. With
+``smp_in_valid`` held high, the next sample is accepted 54 cycles after the
+declaring sample (m\ :sub:`first` + 1023, specification, section 4.5) has left
+``smp_out``, or 53 cycles with ``loop_en`` low, and the detection's ``p1_stb``
+comes 54 cycles after that sample has left.
 
 4.2 Carrier symbols
 -------------------
@@ -225,9 +232,12 @@ engine.
 ------------
 
 ``req_ready`` is high only in READY and when the request in progress has at
-most four beats left to issue. A request whose first carrier lies above
-K\ :sub:`max` is answered with zero estimates and sets ``req_error``. Carriers
-above K\ :sub:`max` within a request are zero.
+most four beats left to issue. After a timeout the zero beats of accepted
+requests count as beats left to issue until ``est_tready`` lets them go, so
+while the equalizer holds ``est_tready`` low no request for the next symbol
+is accepted, and that symbol can time out unread. A request whose first
+carrier lies above K\ :sub:`max` is answered with zero estimates and sets
+``req_error``. Carriers above K\ :sub:`max` within a request are zero.
 
 A request is served from the store only when its tag equals the tag of the
 P2 symbol in the store. A request with another tag, such as a late request
@@ -255,7 +265,8 @@ rst_n alone    Clears the core: derotator, P1 detector (which then zeroes its li
                ring for its configuration and sets ``core_reset``.
 ring_rst_n     Sets the ring's shift register and configuration shadow to the reset values and
 alone          clears the gathered status. The core keeps its configuration and its traffic, and
-               ignores the ring until the reset has been released in both domains.
+               ignores the ring until the reset has been released in both domains. The chain
+               shifts or updates from the third ``ring_clk`` edge after the release (section 3).
 both           Both of the above, and the configuration is the reset values on both sides.
 ============== ===========================================================================
 

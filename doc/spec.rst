@@ -286,8 +286,9 @@ result.
 A scoring pass reads 852 + ``OFFSET_LANES`` bins, one a cycle, and then
 compares the lanes one a cycle. The demodulation pass reads the 384 active
 carriers, one every two cycles. The cycles from the last part-A beat to the
-decode result are given in the following table (unit testbench of the
-decoder).
+decode result at the decoder are given in the following table (unit testbench
+of the decoder). ``p1_stb`` carries the result 4 cycles after the table's
+count, so the design's 16 lanes give 8,819 cycles at the ports.
 
 ============== ======= ============
 OFFSET_LANES   Passes  Cycles
@@ -385,9 +386,10 @@ extended bit has a P2 code, so it takes its l and counts as a P2 symbol for
 ``p2_dropped`` although it is malformed. A P2 symbol that arrives while no
 result is held, or whose l is N\ :sub:`P2` of its own size or more, is
 accepted at full rate and dropped, and the sticky status bit ``p2_dropped``
-is set. A detection in the cycle in
-which a P2 symbol's first beat is taken clears the result first, so that
-symbol is dropped too.
+is set. A detection clears the result for a P2 symbol whose first beat is
+taken 2 cycles or less before the detection's ``p1_stb``, or after it, so
+that symbol is dropped. One whose first beat is taken 3 or more cycles before
+that ``p1_stb`` is admitted.
 
 6.6 Symbol sizes
 ----------------
@@ -430,8 +432,9 @@ symbol (``car_tuser``), and a request with another tag is answered with zero
 estimates without a bank read, so a late request never reads the next
 symbol and never releases it.
 
-A store that stays READY for more than ``store_timeout`` x 1,024 cycles is
-released and sets the sticky bit ``store_timeout_hit``. The interpolator then
+A store that stays READY for the time given in the Puckerbrush-PSYNC
+interface, section 4.3, is released by its timeout and sets the sticky bit
+``store_timeout_hit``. The interpolator then
 issues no further bank read, answers the unissued beats of accepted requests
 with zero estimates, and hands the banks back within 4 cycles, whether or not
 the equalizer takes its beats. Writes and reads therefore never meet on one
