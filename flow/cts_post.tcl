@@ -170,6 +170,48 @@ foreach buffer [list $root $tap] {
 estimate_parasitics -placement
 
 #------------------------------------------------------------------------------
+# Root load
+#------------------------------------------------------------------------------
+
+# The root drives the first level of the tree across the die on the trunk's
+# rule. Sign-off's extraction read that net 18 to 31% above this estimate on
+# three layouts, so a root net estimated above 0.225 pF can pass the 0.3 pF
+# limit once routed. Its loads east of the root then move to a second buffer
+# of the root's cell beside it, fed from the same trunk net, so that they keep
+# their depth.
+set root_limit 0.225
+set root_net   [[$root findITerm X] getNet]
+set root_load  [get_property [get_nets [$root_net getName]] capacitance]
+if {$root_load > $root_limit} {
+    lassign [$root getLocation] root_x root_y
+    set east {}
+    foreach iterm [$root_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {$x > $root_x} {
+            lappend east [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    set location [list [expr {$root_x / double($dbu) + 10.0}] [expr {$root_y / double($dbu)}]]
+    set twin [insert_buffer -buffer_cell [[$root getMaster] getName] -load_pins $east \
+                  -location $location -buffer_name core_clk_root_east -net_name core_clk_root_east_out]
+    set twin [$block findInst [get_full_name $twin]]
+    $twin rename core_clk_root_east
+    [$twin findITerm A] disconnect
+    [$twin findITerm A] connect [[$root findITerm A] getNet]
+    [[$twin findITerm X] getNet] rename core_clk_root_east_out
+    assign_ndr -ndr clock_trunk -net core_clk_root_east_out
+    set_dont_touch core_clk_root_east
+    estimate_parasitics -placement
+    puts [format "cts_post: root net %.3f pF, %d loads east of the root moved to core_clk_root_east,\
+                  %.3f and %.3f pF" $root_load [llength $east] \
+              [get_property [get_nets [$root_net getName]] capacitance] \
+              [get_property [get_nets core_clk_root_east_out] capacitance]]
+} else {
+    puts [format "cts_post: root net %.3f pF, within %.3f pF" $root_load $root_limit]
+}
+
+#------------------------------------------------------------------------------
 # SRAM clock pins on the register tree
 #------------------------------------------------------------------------------
 
