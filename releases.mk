@@ -7,7 +7,7 @@
 # sign-off configurations. A clone that is already at the commit and clean is
 # reused, so that its stages restart from their input hashes.
 
-RELEASES        := v1.0 v1.1 v1.2 v2.0
+RELEASES        := v1.0 v1.1 v1.2 v2.0 v3.0
 RELEASE_ROOT    := build/releases
 RELEASE_TARGETS := $(RELEASES:%=rebuild-%)
 
@@ -20,24 +20,30 @@ RELEASE_COMMIT_v1.0 := 5d6327b7bf1b990ca052c38c266f15c0fcf76f29
 RELEASE_COMMIT_v1.1 := 66ea3ed539aa1decb66ab33765d6ab0a45de1553
 RELEASE_COMMIT_v1.2 := 873a1e536b233391415f7fac9bb68696c033ea62
 RELEASE_COMMIT_v2.0 := 5d11089e13e7e1959f7a3c68dae34911785b64c7
+RELEASE_COMMIT_v3.0 := 09c68d280475f33894773d904e0820a892ed7662
 
 # The layout target of each release, then the target that signs it off
 RELEASE_LAYOUT_v1.0  := final
 RELEASE_LAYOUT_v1.1  := eco1-layout
 RELEASE_LAYOUT_v1.2  := eco2-layout
 RELEASE_LAYOUT_v2.0  := final eco-metal
+RELEASE_LAYOUT_v3.0  := final eco-metal
 RELEASE_SIGNOFF_v1.0 := signoff
 RELEASE_SIGNOFF_v1.1 := eco1-signoff
 RELEASE_SIGNOFF_v1.2 := eco2-signoff
 RELEASE_SIGNOFF_v2.0 := signoff
+RELEASE_SIGNOFF_v3.0 := signoff
 
 # Release 2.0's own targets write into two folders that only an earlier
 # step of a parallel build makes: its signoff target puts the metal run's log
 # under build/signoff, and its eco-metal target, when it runs after final
 # alone, writes the cones of the changed registers into build/metal before
 # the scratch base makes it. Both folders are made in the release tree before
-# its layout target starts. The release's files stay as they are.
+# its layout target starts. Release 3.0 makes the first itself, and its
+# eco-metal target has the same order as 2.0's, so it gets the second. The
+# release's files stay as they are.
 RELEASE_FOLDERS_v2.0 := build/signoff build/metal
+RELEASE_FOLDERS_v3.0 := build/metal
 
 # Final DEFs as path:sha256, each as its release run built it. A release
 # build repeats its own and those of the releases below it.
@@ -49,6 +55,8 @@ RELEASE_DEFS_v1.1 := $(RELEASE_DEF_v1.0) $(RELEASE_DEF_v1.1)
 RELEASE_DEFS_v1.2 := $(RELEASE_DEF_v1.0) $(RELEASE_DEF_v1.1) $(RELEASE_DEF_v1.2)
 RELEASE_DEFS_v2.0 := build/flow/def/6_final.def:5058e064e507884edac118a77b202eab6b89b1ea7fb70928af1e60a97e678334 \
                      build/metal/base/results/ihp-sg13g2/psync/metal/6_final.def:d1222cca9e2f86ca97bf8ed8f3e36888c9b305a2c19cb74aa106125463117215
+RELEASE_DEFS_v3.0 := build/flow/def/6_final.def:719ccbf4ea533f4e050f17ded248b3ff0750106a8060f5f570a860442b1b63e6 \
+                     build/metal/base/results/ihp-sg13g2/psync/metal/6_final.def:6ae12966b780e804318f03e34b684fbbbad6cb7578b4c81ab581a55fedd8181e
 
 #------------------------------------------------------------------------------
 # Threads and environment
