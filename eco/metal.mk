@@ -48,6 +48,7 @@ METAL_REGISTERS := u_ring.u_status_reset_sync.* u_ring.u_status_req_sync.* u_rin
 METAL_LIBERTY   := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 $(METAL)/cones.tcl: $(METAL_FIXED) scripts/eco_cones.py
+	mkdir -p $(@D)
 	python3 scripts/eco_cones.py $< $(METAL_LIBERTY) $@.new $(METAL_REGISTERS)
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
