@@ -937,15 +937,15 @@ check-views:
 	tclsh scripts/compare_views.tcl $(VIEWS_CHECK) > $(VIEWS_CHECK)/compare.txt 2>&1; status=$$?; \
 	cat $(VIEWS_CHECK)/compare.txt; grep -q "^ABSTRACT PASS" $(VIEWS_CHECK)/abstract.log && test $$status -eq 0
 
-# Pins of the release abstract that differ from release 2.0's, for the chip
-RELEASE_2_0 := 5d11089e13e7e1959f7a3c68dae34911785b64c7
+# Pins of the release abstract that differ from release 3.0's, for the chip
+RELEASE_3_0 := 09c68d280475f33894773d904e0820a892ed7662
 
 .PHONY: lef-differences
 
 lef-differences: $(RELEASE)/psync.lef
 	mkdir -p $(CHECKS)
-	git show $(RELEASE_2_0):release/psync.lef > $(CHECKS)/psync_2.0.lef
-	python3 scripts/lef_differences.py $(CHECKS)/psync_2.0.lef $< "release 2.0" "release 3.0" \
+	git show $(RELEASE_3_0):release/psync.lef > $(CHECKS)/psync_3.0.lef
+	python3 scripts/lef_differences.py $(CHECKS)/psync_3.0.lef $< "release 3.0" "release 3.1" \
 	    > $(RELEASE)/psync_lef_differences.tsv
 	awk -F'\t' '!/^#/ {print $$2}' $(RELEASE)/psync_lef_differences.tsv | sort | uniq -c
 
