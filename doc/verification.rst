@@ -409,6 +409,17 @@ a copy of the decoder: "PATTERNS FAIL case 11: ok 0 offset -34 S1 7 S2 0 n1
 own draw still counts 93 as a survivor, because its check runs the locked
 testbench alone.
 
+Release 3.1 mends the P2 numbering (finding F18). Sign-off's mutant and
+coverage checks cannot run on it, because both need every run to pass and
+the ``ring`` run stops at the extended-bit status (section 1). They were run
+instead on a scratch copy of the project whose testbench had that one
+expected status changed, with ``--only bench,coverage,mutants`` (signoff
+1.6d). That is not a sign-off result. It gave 29 of 30 and 15 of 20, and
+99.7% of lines and 98.8% of branches, each by the twelve runs alone. The
+survivors are those of release 3.0 under the numbers of the new draw, whose
+order the edit to the front end moved: 9, 92, 93 and 96 as before, 106 (the
+``step[5]`` mutant, 107 before) and 108 (``p1a_first``, 109 before).
+
 ============================================== ====================================================================
 Survivor                                       Reason
 ============================================== ====================================================================
@@ -431,7 +442,7 @@ Decoder's ``count_q <= DEMOD_LAST`` stuck at   Four more carrier lookups follow 
                                                added. The previous carrier that they leave is used only by carrier
                                                0 of the next decode, which has no reference and is never counted
 Detector's ``step[5]`` inverted in the logic   The write halves are then set at step 5 and held through steps 9
-of ``product_halves`` (mutant 107)             and 11 of the same sample, from ``a_entry_half``. That flag and
+of ``product_halves`` (mutants 107, 106)       and 11 of the same sample, from ``a_entry_half``. That flag and
                                                ``b_entry_half`` reset together and toggle on the same gated edge,
                                                so they are always equal, and the halves equal those of the RTL.
                                                Taps come at least 8 cycles apart and only after the line zeroing
