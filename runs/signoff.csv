@@ -2,19 +2,19 @@ name,figure,value
 psync,bench_p1_decode_cycles,8819
 psync,bench_p2_symbol_cycles,6961
 psync,bench_req_latency_cycles,10
-psync,cell_area_um2,850313
+psync,cell_area_um2,858574
 psync,core_area_um2,5.44041e+06
 psync,die_area_um2,5.54207e+06
 psync,excepted_endpoints,15684
 psync,exceptions,12
-psync,hold_slack_ns,0.122931
+psync,hold_slack_ns,0.138099
 psync,max_delays_ns,9.7
 psync,period_ns,9.708
-psync,power_mw,16.5504
-psync,setup_slack_ns,1.04875
-psync,synth_cells,37488
-psync,timed_endpoints,48726
-psync,wire_length_um,2.62462e+06
+psync,power_mw,16.5317
+psync,setup_slack_ns,1.16851
+psync,synth_cells,37828
+psync,timed_endpoints,48714
+psync,wire_length_um,2.57721e+06
 psync-eco1,bench_p1_decode_cycles,8819
 psync-eco1,bench_p2_symbol_cycles,6961
 psync-eco1,bench_req_latency_cycles,10
@@ -50,16 +50,16 @@ psync-eco2,wire_length_um,2.76657e+06
 psync-metal,bench_p1_decode_cycles,8819
 psync-metal,bench_p2_symbol_cycles,6961
 psync-metal,bench_req_latency_cycles,10
-psync-metal,cell_area_um2,839087
+psync-metal,cell_area_um2,859614
 psync-metal,core_area_um2,5.44041e+06
 psync-metal,die_area_um2,5.54207e+06
 psync-metal,excepted_endpoints,15684
 psync-metal,exceptions,12
-psync-metal,hold_slack_ns,0.119144
+psync-metal,hold_slack_ns,0.130435
 psync-metal,max_delays_ns,9.7
 psync-metal,period_ns,9.708
-psync-metal,power_mw,16.2854
-psync-metal,setup_slack_ns,1.14077
-psync-metal,synth_cells,37488
-psync-metal,timed_endpoints,48681
-psync-metal,wire_length_um,2.65691e+06
+psync-metal,power_mw,16.7743
+psync-metal,setup_slack_ns,1.22121
+psync-metal,synth_cells,37828
+psync-metal,timed_endpoints,48687
+psync-metal,wire_length_um,2.72597e+06

@@ -148,9 +148,9 @@ max    = 0
 
 # Every net whose pins the change moves, as the change log lists them (the
 # new nets between spares, the nets that gain or lose a load, tie nets of
-# the spares taken included), and the two neighbours that the router moved.
-# In the gated netlist the decoder's flag has a cone of 69 cells, so the fix
-# takes 77 spares, against 12 in release 2.0.
+# the spares taken included). The release 3.1 netlist gives both fixes 10
+# spares and 29 nets; release 3.0's, whose decoder flag had a cone of 69
+# cells, took 77 spares and 175 nets.
 [[goal]]
 figure = "nets_rerouted"
-max    = 175
+max    = 29
