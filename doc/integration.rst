@@ -30,15 +30,15 @@ Outline            2,627.52 x 2,109.24 um       5,542,070 um2
 Core               2,607.36 x 2,086.56 um       lower left corner at (10.08, 11.34)
 Rows               552 rows of 3.78 um          5,432 sites of 0.48 um
 SRAMs              eight                        three 512x64 and five 1024x64
-Logic cells        35,964                       run R12, synthesis netlist
-Placed cells       50,418                       run R12
-Spare cells        1,666 and 583 ties           run R12, placed as section 10 gives
-Cell area          846,813 um2                  run R12, SRAMs excluded
+Logic cells        36,270                       run R13, synthesis netlist
+Placed cells       51,428                       run R13
+Spare cells        1,586 and 555 ties           run R13, placed as section 10 gives
+Cell area          858,574 um2                  run R13, SRAMs excluded
 ================== ============================ ======================================
 
 The logic cells are counted in the synthesis netlist without buffers and tie
-cells, as the sign-off command counts them. The spare cells are 1,577 gates
-and 89 flops.
+cells, as the sign-off command counts them. The spare cells are 1,501 gates
+and 85 flops.
 
 The strip of about 10 um between the core and the outline holds no cells.
 The pins lie on the outline itself.
@@ -72,27 +72,26 @@ north rows of SRAMs. The ring range includes ``ring_clk`` and ``ring_rst_n``.
 The function of each port is given in the Puckerbrush-PSYNC interface,
 section 1.
 
-Release 3.0 keeps every pin of release 2.0, which kept those of release
-1.0, with the same name, layer and shape, and the same outline, so a top
-built against the release 2.0 abstract needs no change of place or route.
-The abstracts differ only in the antenna areas of 268 pins, which depend on
-the cells behind the pins. The changes against release 2.0 are summarized
-in the following table.
+Release 3.1 keeps every pin of release 3.0, which kept those of releases
+2.0 and 1.0, with the same name, layer and shape, and the same outline, so
+a top built against the release 3.0 abstract needs no change of place or
+route. The abstracts differ only in the antenna areas of 216 pins, which
+depend on the cells behind the pins. The changes against release 3.0 are
+summarized in the following table.
 
 ================== ========================= ===== =================================================
 Field              Pins                      Count Interfaces
 ================== ========================= ===== =================================================
-ANTENNAGATEAREA    inputs                    112   ``car_tdata``, ``car_tuser``, ``smp_in_data``,
-                                                   ``est_tready``, ``ring_upd``, ``scan_en``,
-                                                   ``scan_in``
-ANTENNADIFFAREA    outputs                   156   ``est_tdata``, ``est_tlast``, ``est_tvalid``,
-                                                   ``p1_data``, ``req_ready``, ``smp_out_data``,
-                                                   ``smp_out_valid``
+ANTENNAGATEAREA    inputs                    100   ``car_tdata``, ``car_tlast``, ``car_tuser``,
+                                                   ``est_tready``, ``req_data``, ``smp_in_data``,
+                                                   ``smp_in_valid``, ``smp_out_ready``
+ANTENNADIFFAREA    outputs                   116   ``est_tdata``, ``est_tlast``, ``p1_data``,
+                                                   ``ring_sdo``, ``smp_out_data``
 ================== ========================= ===== =================================================
 
 The hand-off file ``psync_lef_differences.tsv`` gives each changed pin with
-its release 2.0 and release 3.0 value. The chip's antenna check of the wires
-to these pins must use the release 3.0 values.
+its release 3.0 and release 3.1 value. The chip's antenna check of the wires
+to these pins must use the release 3.1 values.
 
 1.3 Keep-out
 ------------
@@ -153,15 +152,15 @@ following table.
 ============================ ============ ============================
 Figure                       Value        Source
 ============================ ============ ============================
-Workload power               16.55 mW     run R12, typical corner
-Supply current               about 14 mA  run R12, at 1.2 V
-Static drop on VDD           0.181 %      run R12, 2.17 mV
-Static drop on VSS           0.183 %      run R12, 2.20 mV
+Workload power               16.53 mW     run R13, typical corner
+Supply current               about 14 mA  run R13, at 1.2 V
+Static drop on VDD           0.166 %      run R13, 1.99 mV
+Static drop on VSS           0.171 %      run R13, 2.05 mV
 Limit of the specification   3 %          per rail
 ============================ ============ ============================
 
 The largest drop of each rail lies near the carrier pins on the north edge,
-at (950, 2,079) um on VDD and (985, 2,090) um on VSS.
+at (949, 2,072) um on VDD and (985, 2,075) um on VSS.
 
 The specification's limit of 3% holds for the block alone. The chip's drop
 from its supply to the straps adds to the block's, so the chip must share
@@ -186,22 +185,22 @@ The delays from the pin at the slow corner are given in the following table.
 =============================================== ================== ======= ==================================
 Figure                                          Value              Limit   Source
 =============================================== ================== ======= ==================================
-Mean clock arrival at the registers             1.984 ns                   run R12, sign-off
-Skew at the registers                           0.271 ns           0.6 ns  run R12, sign-off
-Registers on port paths, spread about the mean  0.140 ns                   run R12, sign-off port skew
-Largest insertion delay                         2.103 ns           2.7 ns  run R12, clock check
-Skew with the SRAM clock pins                   0.492 ns           0.6 ns  run R12, clock check
-SRAM clock pins ahead of their read registers   0.134 to 0.378 ns  0.4 ns  run R12, clock check
+Mean clock arrival at the registers             1.989 ns                   run R13, sign-off
+Skew at the registers                           0.320 ns           0.6 ns  run R13, sign-off
+Registers on port paths, spread about the mean  0.198 ns                   run R13, sign-off port skew
+Largest insertion delay                         2.152 ns           2.7 ns  run R13, clock check
+Skew with the SRAM clock pins                   0.365 ns           0.6 ns  run R13, clock check
+SRAM clock pins ahead of their read registers   0.111 to 0.173 ns  0.4 ns  run R13, clock check
 =============================================== ================== ======= ==================================
 
 Every port budget counts from the mean clock arrival at the block's
 registers, not from the pin. The chip's tree must therefore treat the
 ``core_clk`` pin as a sink with the block's latency, and balance the chip
 registers that exchange data with the block against the mean arrival of
-1.984 ns at the slow corner and 0.877 ns at the fast corner (run R12;
+1.989 ns at the slow corner and 0.889 ns at the fast corner (run R13;
 release 2.0 had 1.649 and 0.733 ns, and the clock gates of section 3.3 add
 the difference). The clock check reads the flow's final extraction of the
-layout of run R12, and its tree includes the gated branches and the spare
+layout of run R13, and its tree includes the gated branches and the spare
 flops of section 10. The block was timed with
 an sg13g2_buf_4 driving ``core_clk``, as on every input.
 
@@ -214,8 +213,8 @@ near that edge. The chip need not balance it against ``core_clk``. Its port
 budgets count from its own mean arrival at the ring's registers. The
 configuration and status cross between the clocks by four-phase handshakes
 through two-flop synchronizers, and each crossing path is held to 9.7 ns.
-Its mean arrival at the ring's registers is 0.709 ns at the slow corner and
-0.306 ns at the fast corner (run R12, sign-off).
+Its mean arrival at the ring's registers is 0.746 ns at the slow corner and
+0.341 ns at the fast corner (run R13, sign-off).
 
 3.3 Clock gates
 ---------------
@@ -227,7 +226,7 @@ section 11.4). They are placed among their registers, and their branches
 are balanced with the free registers, so the chip sees them only in the
 block's insertion delay and its mean arrival above. Each gate's enable is
 timed against the gate's own clock, which arrives earlier than the
-registers behind it. The worst enable has 1.600 ns of setup slack at the
+registers behind it. The worst enable has 1.598 ns of setup slack at the
 slow corner, on the interpolator's output buffer, whose enable comes from
 ``est_tready``; its budget is that of every input port (section 6.1). The
 list of gates with their enables, registers and enable duty on the workload
@@ -287,7 +286,7 @@ flow to a fixed plan ahead of the clock tree and timing repair
 second flop of the synchronizer and enters the tree through a bypass
 multiplexer. In ``scan_mode`` the bypass selects the reset pin, which reaches
 it over a trunk of repeaters, so shift and capture use the same tree. The
-trees as built in run R12 are given in the following table, with delays at
+trees as built in run R13 are given in the following table, with delays at
 the slow corner on the flow's extraction of the routed layout.
 
 ==================== ============================ ============================
@@ -297,14 +296,14 @@ Synchronizer         ``u_core_reset_sync``        ``u_ring.u_ring_reset_sync``
 Loads                2,461                        96
 Levels               7                            3
 Fanout per level     2, 2, 2, 2, 4, 8, 8          2, 8, 8
-Farthest load        1.258 ns (limit 2.5 ns)      0.648 ns (limit 1.0 ns)
-Pin trunk            4 repeaters, 1.137 ns        3 repeaters, 0.816 ns
+Farthest load        1.218 ns (limit 2.5 ns)      0.625 ns (limit 1.0 ns)
+Pin trunk            4 repeaters, 0.905 ns        3 repeaters, 1.087 ns
                      (limit 1.5 ns)               (limit 1.5 ns)
 ==================== ============================ ============================
 
 In the functional mode the worst recovery check at the slow corner is met by
-+7.246 ns, against the specification's +4.0 ns, and removal by +0.292 ns at
-the fast corner (run R12, timed on sign-off's extraction). Section 5 gives
++7.305 ns, against the specification's +4.0 ns, and removal by +0.343 ns at
+the fast corner (run R13, timed on sign-off's extraction). Section 5 gives
 the test modes.
 
 4.4 Programming the ring
@@ -349,14 +348,14 @@ stage of a synchronizer. The chains are listed in the following table.
 ====== ========== =============== ================ ====================================== =====
 Chain  Clock      Input           Output           Flops                                  Count
 ====== ========== =============== ================ ====================================== =====
-0      core_clk   ``scan_in[0]``  ``scan_out[0]``  westmost stripe of core_clk flops      886
-1 to 5 core_clk   ``scan_in[i]``  ``scan_out[i]``  stripes 1 to 5, west to east           886
-6      core_clk   ``scan_in[6]``  ``scan_out[6]``  eastmost stripe, the remainder         880
+0      core_clk   ``scan_in[0]``  ``scan_out[0]``  westmost stripe of core_clk flops      885
+1 to 5 core_clk   ``scan_in[i]``  ``scan_out[i]``  stripes 1 to 5, west to east           885
+6      core_clk   ``scan_in[6]``  ``scan_out[6]``  eastmost stripe, the remainder         882
 7      ring_clk   ``scan_in[7]``  ``scan_out[7]``  every ring_clk flop                    140
 ====== ========== =============== ================ ====================================== =====
 
-The counts are those of the layout of run R12, as the project's shift check
-printed them. They include the spare flops of section 10, 81 on ``core_clk``
+The counts are those of the layout of run R13, as the project's shift
+check printed them. They include the spare flops of section 10, 77 on ``core_clk``
 spread over chains 0 to 6 by place and 8 on ``ring_clk`` in chain 7. The
 modes are set by two pins, as the following table gives.
 
@@ -393,12 +392,12 @@ registers behind each gate. The gates' latches are not in the chains, and
 
 In both test modes every port but the reset pins has a budget of 16 ns
 against the 40 ns period, and each reset pin is timed for an edge at the mean
-clock arrival of either clock. On the layout of run R12 the worst check of
+clock arrival of either clock. On the layout of run R13 the worst check of
 shift and capture is the recovery from ``rst_n`` through its trunk, the
 bypass and the core reset tree, which meets the resets' bound of 9.7 ns,
-counted from that arrival, by +4.773 ns at the slow corner. Removal from the
-reset pins is met by +0.281 ns at the fast corner, at the ring's reset
-synchronizer. Hold is met by +0.123 ns at the fast corner, and the
+counted from that arrival, by +5.031 ns at the slow corner. Removal from the
+reset pins is met by +0.326 ns at the fast corner, at the ring's status
+reset synchronizer. Hold is met by +0.138 ns at the fast corner, and the
 project's shift check moved 64 bits through each of the eight chains of the
 final layout's netlist, the gated registers included.
 Outside shift, ``scan_out`` has no defined value.
@@ -436,10 +435,10 @@ period with 0.3 ns of setup uncertainty. Those of the ring, and of
 change from the clock edge at the block's registers on, and an output changes
 no earlier than that edge. The resets have no budget but a bound of 9.7 ns
 from the pin. Every input was timed with an sg13g2_buf_4 driving it and every
-output with a load of 15 fF. At these budgets run R12 met setup by
-+1.049 ns at the slow corner, on an SRAM read path inside the block, and
-hold by +0.123 ns at the fast corner, at an address pin of the decoder's
-SRAM. The worst output met its budget by +2.325 ns (``req_ready``). The slack of
+output with a load of 15 fF. At these budgets run R13 met setup by
++1.169 ns at the slow corner, on an SRAM read path inside the block, and
+hold by +0.138 ns at the fast corner, on a scan link inside the block. The
+worst output met its budget by +1.997 ns (``req_ready``). The slack of
 each interface is given in section 6.2.
 
 6.2 Timing models
@@ -460,7 +459,7 @@ count from the block's reference register, whose clock arrival is given
 after the table. The gap is the widest difference of any port, model less
 block. It leaves out the clock path that the block shares with the reference
 register, which a model cannot carry. The figures come from the layout and
-the hand-off views of run R12. From release 1.1 on, the models also carry a
+the hand-off views of run R13. From release 1.1 on, the models also carry a
 setup arc of ``rst_n`` against ``ring_clk``, from the ring's reset
 synchronizer of the status handshake. ``rst_n`` is asynchronous to both
 clocks, and the block holds its path to 9.7 ns.
@@ -468,26 +467,26 @@ clocks, and the block holds its path to 9.7 ns.
 =============== ====== ===== ================= ================= ================= ================= =======
 Interface       Corner Ports Input setup       Input hold        Output setup      Output hold       Gap ns
 =============== ====== ===== ================= ================= ================= ================= =======
-Samples         slow   52    2.843 / 2.838     0.540 / 0.546     3.075 / 3.122     0.523 / 0.558     -0.007
-Samples         fast   52    4.465 / 4.461     0.187 / 0.191     4.266 / 4.289     0.176 / 0.191     -0.005
-FFT carriers    slow   123   2.055 / 2.050     0.470 / 0.474     2.612 / 2.691     1.121 / 1.188     -0.007
-FFT carriers    fast   123   3.569 / 3.566     0.144 / 0.147     3.818 / 3.856     0.348 / 0.378     -0.005
-Requests        slow   34    2.350 / 2.345     0.949 / 0.954     2.246 / 2.325     1.797 / 1.865     -0.007
-Requests        fast   34    4.318 / 4.315     0.291 / 0.295     4.048 / 4.086     0.555 / 0.585     -0.005
-Estimates       slow   227   1.373 / 1.368     0.539 / 0.544     3.265 / 3.397     0.443 / 0.563     -0.009
-Estimates       fast   227   3.957 / 3.953     0.214 / 0.217     4.365 / 4.415     0.141 / 0.182     -0.005
-P1 results      slow   41    -                 -                 3.223 / 3.270     0.588 / 0.623     -0.007
-P1 results      fast   41    -                 -                 3.995 / 4.018     0.183 / 0.198     -0.005
-Register ring   slow   4     19.309 / 19.293   0.924 / 0.941     21.964 / 22.055   1.253 / 1.308     -0.020
-Register ring   fast   4     22.035 / 22.025   0.298 / 0.310     23.069 / 23.100   0.421 / 0.429     -0.012
-Scan            slow   18    2.913 / 2.908     0.515 / 0.521     2.306 / 2.413     0.644 / 0.679     -0.020
-Scan            fast   18    3.921 / 3.917     0.163 / 0.167     3.697 / 3.746     0.216 / 0.231     -0.012
+Samples         slow   52    2.707 / 2.702     0.607 / 0.613     2.938 / 2.985     0.528 / 0.562     -0.007
+Samples         fast   52    4.404 / 4.401     0.223 / 0.227     4.209 / 4.232     0.161 / 0.176     -0.005
+FFT carriers    slow   123   1.994 / 1.989     0.517 / 0.522     2.695 / 2.775     1.052 / 1.120     -0.007
+FFT carriers    fast   123   3.541 / 3.539     0.165 / 0.169     3.863 / 3.922     0.307 / 0.357     -0.005
+Requests        slow   34    2.464 / 2.459     0.774 / 0.779     1.805 / 1.997     2.133 / 2.309     -0.011
+Requests        fast   34    4.395 / 4.391     0.229 / 0.233     3.873 / 3.910     0.693 / 0.723     -0.005
+Estimates       slow   227   1.362 / 1.357     0.852 / 0.858     3.221 / 3.340     0.278 / 0.345     -0.007
+Estimates       fast   227   3.995 / 3.991     0.278 / 0.282     4.335 / 4.373     0.097 / 0.127     -0.005
+P1 results      slow   41    -                 -                 3.221 / 3.268     0.510 / 0.545     -0.007
+P1 results      fast   41    -                 -                 4.013 / 4.036     0.148 / 0.164     -0.005
+Register ring   slow   4     19.691 / 19.686   0.997 / 1.001     22.017 / 22.073   1.202 / 1.248     -0.006
+Register ring   fast   4     22.206 / 22.203   0.346 / 0.349     23.072 / 23.099   0.410 / 0.431     -0.004
+Scan            slow   18    2.513 / 2.507     0.553 / 0.558     2.141 / 2.208     0.609 / 0.644     -0.007
+Scan            fast   18    3.794 / 3.791     0.214 / 0.217     3.616 / 3.654     0.178 / 0.193     -0.005
 =============== ====== ===== ================= ================= ================= ================= =======
 
-The reference register of ``core_clk`` sees the clock 1.885 ns (early) to
-2.083 ns (late) after the pin at the slow corner and 0.834 to 0.921 ns at the
-fast corner, and that of ``ring_clk`` 0.673 to 0.744 ns and 0.291 to
-0.321 ns. Every model lies within 3% or 25 ps of the block at every port.
+The reference register of ``core_clk`` sees the clock 1.890 ns (early) to
+2.089 ns (late) after the pin at the slow corner and 0.845 to 0.934 ns at the
+fast corner, and that of ``ring_clk`` 0.709 to 0.784 ns and 0.324 to
+0.358 ns. Every model lies within 3% or 25 ps of the block at every port.
 Both models are read by the static timer and by synthesis with 503 port bits
 each.
 
@@ -504,14 +503,14 @@ in the following table.
 ============================ ================================= ============
 Figure                       Value                             Run
 ============================ ================================= ============
-Workload power               16.55 mW (release 2.0: 44.79 mW)  R12
-Sequential                   5.86 mW                           R12
-Clock tree and gates         4.64 mW                           R12
-SRAMs                        2.93 mW, see below                R12
-Combinational                3.12 mW                           R12
-Leakage, typical corner      16.5 uW                           R12
-Leakage, slow corner         85.5 uW                           R12 model
-Leakage, fast corner         37.4 uW                           R12 model
+Workload power               16.53 mW (release 2.0: 44.79 mW)  R13
+Sequential                   5.83 mW                           R13
+Clock tree and gates         4.67 mW                           R13
+SRAMs                        2.93 mW, see below                R13
+Combinational                3.11 mW                           R13
+Leakage, typical corner      16.8 uW                           R13
+Leakage, slow corner         86.8 uW                           R13 model
+Leakage, fast corner         37.9 uW                           R13 model
 ============================ ================================= ============
 
 Nearly every register of the block takes its clock from a gate that opens
@@ -548,7 +547,7 @@ Glitches are not counted in the workload power.
 The chip must add the following, which the block does not hold:
 
 - Metal fill. The block's GDS has filler cells in its rows and no metal fill
-  on any layer, and the kit's density rules were not run on it (run R12).
+  on any layer, and the kit's density rules were not run on it (run R13).
   The chip's fill must cover the outline and meet the kit's density rules on
   the merged layout.
 - The TopMetal2 grid over the straps of section 2, with TopVia2 at every
@@ -560,16 +559,19 @@ The chip must add the following, which the block does not hold:
   patterns or fault coverage. The specification names none, so patterns are
   made at the chip from the hand-off netlist and constraints.
 - A sample buffer ahead of ``smp_in``. After a detection no sample is
-  accepted for 54 cycles (Puckerbrush-PSYNC interface, section 4.1), in which about five
-  tuner samples arrive at 9.14 MS/s, so the chip must hold them until
-  ``smp_in_ready`` returns.
+  accepted for 54 cycles (Puckerbrush-PSYNC interface, section 4.1), in
+  which about five tuner samples arrive at 9.14 MS/s, so the chip must hold
+  them until ``smp_in_ready`` returns.
 - The clock generator and its tree balanced against the block's latency
   (section 3.1), and the functional values of ``scan_mode`` and ``scan_en``.
 
 8. Not checked
 ==============
 
-The block's sign-off passed on run R12. The following were not checked by it,
+The block's sign-off on run R13 passed every check but the testbench's
+``ring`` run, which expects release 3.0's status for a 1K P2 symbol with the
+extended bit, its repeats on both netlists, and the coverage and mutant
+checks, which need every run to pass (README, release 3.1). The following were not checked by it,
 and each is left to the chip or to a later run:
 
 - Crosstalk. Timing used extracted parasitics with 5% derates, and no
@@ -580,8 +582,8 @@ and each is left to the chip or to a later run:
 - Metal density. The density rules were not run, and the block holds no
   metal fill.
 - The kit's extra DRC rules. The main sign-off configuration leaves them
-  out, as at a release. They ran clean apart on the GDS of release 3.0
-  (run record R12, section 10).
+  out, as at a release. They ran clean apart on the GDS of release 3.1
+  (run record R13, section 7).
 - Inside the SRAMs. DRC and LVS treat the kit's SRAMs as black boxes, whose
   pins and the spacing to their metal are checked.
 - Antenna effects across the block's edge. The block's antenna check sees
@@ -590,11 +592,11 @@ and each is left to the chip or to a later run:
 - SRAM timing corners. The kit gives the SRAMs' fast view at 1.32 V and
   -55 C only, while the standard cells' fast corner is at 1.32 V and -40 C.
   The flow and the hand-off fast model pair the two. The smallest hold
-  margin at an SRAM input, +0.123 ns at the fast corner on an address pin
-  of the P1 decoder's spectrum buffer (sign-off, run R12), rests on that
-  view.
+  margin at an SRAM input, +0.143 ns at the fast corner on an address pin
+  of pair bank 3 (layout tool on the routed extraction, run R13), rests on
+  that view.
 - Trunk spacing. The routing check held the trunk's double-width nets to the
-  ordinary spacing, not to their rule's double spacing (run R12).
+  ordinary spacing, not to their rule's double spacing (run R13).
 - Crossings in the timing models. The hand-off Liberty models leave out the
   9.7 ns bounds between ``core_clk`` and ``ring_clk`` (section 6.2).
 - Scan function. The testbench holds ``scan_mode`` and ``scan_en`` low. Scan
@@ -664,37 +666,37 @@ chip's base masks are ordered. TopVia1, TopMetal1, TopVia2 and TopMetal2 are
 not touched by such a fix, so the block's straps and pins, and the chip's
 grid and wires above the block, stay as they are.
 
-The spares stand in 83 groups spread over the core, 81 among the core logic
+The spares stand in 79 groups spread over the core, 77 among the core logic
 and 2 beside the register ring, so that every cell of logic has a group
-within 200 um (specification, section 15). In the layout of run R12 the
-farthest cell of logic is 174 um and the farthest ring register 187 um from
-a group (the project's spare check). The spares of release 3.0 are given in
+within 200 um (specification, section 15). In the layout of run R13 the
+farthest cell of logic is 182 um and the farthest ring register 199 um from
+a group (the project's spare check). The spares of release 3.1 are given in
 the following table.
 
 =========== ==================== ====== ====================================
 Kind        Cell                 Count  Note
 =========== ==================== ====== ====================================
-inv         sg13g2_inv_2         249    three in each group
-nand2       sg13g2_nand2_1       166    two in each group
-a22oi       sg13g2_a22oi_1       166    two in each group
-buf         sg13g2_buf_4         83     one in each group, as are the
+inv         sg13g2_inv_2         237    three in each group
+nand2       sg13g2_nand2_1       158    two in each group
+a22oi       sg13g2_a22oi_1       158    two in each group
+buf         sg13g2_buf_4         79     one in each group, as are the
                                         eleven kinds below
-nor2        sg13g2_nor2_1        83
-a21oi       sg13g2_a21oi_1       83
-o21ai       sg13g2_o21ai_1       83
-xor2        sg13g2_xor2_1        83
-nand3       sg13g2_nand3_1       83
-nor3        sg13g2_nor3_1        83
-mux2        sg13g2_mux2_1        83
-and2        sg13g2_and2_1        83
-nor2b       sg13g2_nor2b_1       83
-nand4       sg13g2_nand4_1       83
-nor4        sg13g2_nor4_1        83
-core flop   sg13g2_sdfrbpq_1     81     one in each core group
+nor2        sg13g2_nor2_1        79
+a21oi       sg13g2_a21oi_1       79
+o21ai       sg13g2_o21ai_1       79
+xor2        sg13g2_xor2_1        79
+nand3       sg13g2_nand3_1       79
+nor3        sg13g2_nor3_1        79
+mux2        sg13g2_mux2_1        79
+and2        sg13g2_and2_1        79
+nor2b       sg13g2_nor2b_1       79
+nand4       sg13g2_nand4_1       79
+nor4        sg13g2_nor4_1        79
+core flop   sg13g2_sdfrbpq_1     77     one in each core group
 ring flop   sg13g2_sdfrbpq_1     8      four in each ring group
 =========== ==================== ====== ====================================
 
-The groups also hold 583 tie cells. The hand-off list ``psync_spares.tsv``
+The groups also hold 555 tie cells. The hand-off list ``psync_spares.tsv``
 gives every spare gate and flop with its instance, cell, clock domain and
 place. Unused spare gates have every input tied low, drive nothing and are
 marked ``dont_touch``. Spare flops are on their domain's free clock tree,
@@ -710,29 +712,35 @@ the abstract stay as they are.
 
 The stage was rehearsed by fixing findings F13 and F14 together on a
 scratch layout, built with the release flow from the RTL with both faults
-put back, in run R11 on release 2.0 and in run R12 on release 3.0. The
-results are given in the following table.
+put back, in run R11 on release 2.0, in run R12 on release 3.0 and in run
+R13 on release 3.1. The results are given in the following table.
 
-=============================== ========================== ==========================
-Figure                          Run R11                    Run R12
-=============================== ========================== ==========================
-Spares taken                    12: 2 ring flops, 7 gates  77, among them 2 ring
-                                and 3 buffers              flops and the cone of 69
-                                                           gates of the F14 flag
-Cells added, removed, moved     0                          0
+=============================== ================== ================== ==================
+Figure                          Run R11            Run R12            Run R13
+=============================== ================== ================== ==================
+Spares taken                    12: 2 ring flops,  77, among them 2   10: 2 ring flops,
+                                7 gates and 3      ring flops and the 5 gates and 3
+                                buffers            cone of 69 gates   buffers
+                                                   of the F14 flag
+Cells added, removed, moved     0                  0                  0
 or resized
-Nets rerouted                   37                         175
-Layers changed                  Metal2 to Metal5 and Via1  Metal1 to Metal5 and Via1
-                                to Via4                    to Via4 at most
-Sign-off                        pass, base layers, pins    pass, base layers, pins
-                                and clock tree unchanged   and clock tree unchanged
-Setup, func, slow corner        +1.394 ns                  +1.141 ns
-Hold, fast corner               +0.121 ns                  +0.119 ns
-=============================== ========================== ==========================
+Nets rerouted                   37                 175                29
+Layers changed                  Metal2 to Metal5   Metal1 to Metal5   Metal1 to Metal5
+                                and Via1 to Via4   and Via1 to Via4   and Via1 to Via4
+                                                   at most            at most
+Frozen items                    held               held               held
+Setup, func, slow corner        +1.394 ns          +1.141 ns          +1.221 ns
+Hold, fast corner               +0.121 ns          +0.119 ns          +0.130 ns
+=============================== ================== ================== ==================
 
-In release 3.0 synthesis builds the decoder's ``buffer_free`` flag from
-the state and counters directly, so its fix takes a cone of 69 gates, and
-some of them come from groups up to 500 um away, where the nearer groups
-had run out of the kind. A fix of that size is still possible in metal,
-but a larger one near the decoder would run out of spares. The change
-logs and layouts are given in run records R11 and R12.
+Every frozen item of the sign-off configuration (base layers, pins, ports,
+outline, clock tree and the layers above Metal5) was held in each run. In
+release 3.0 synthesis built the decoder's ``buffer_free`` flag from the
+state and counters directly, so its fix took a cone of 69 gates, some of
+them from groups up to 500 um away where the nearer groups had run out of
+the kind. In release 3.1 the flag's cone stops at nets that other
+registers already read, and the fix takes 5 gates. A larger fix near
+the decoder could still run out of spares. In run R13 the rehearsal's
+sign-off stands open only on the testbench items of the block's sign-off
+(section 8). The change logs and layouts are given in run records R11 to
+R13.

@@ -132,7 +132,10 @@ and sign-off runs. The gated RTL of release 3.0 costs the simulator about a
 fifth more: 33.3 s in the development sign-off of run R12 and 34.5 s in its
 release build (``ring_reset`` 14.2 s, ``review`` 7.5 s), both beside the
 rehearsal's sign-off. The 30 s are missed, and an idle machine was not
-measured.
+measured. In run R13 the twelve runs took 23.6 s beside other runs, but the
+``ring`` run stops at its extended-bit status there and the workload under
+stalls moved to the extra bench, so that figure does not compare with the
+earlier ones.
 
 The issue rate of back-to-back requests (specification 8.2, finding F17) is
 checked by a unit bench of its own, ``tb/psync_request_rate_tb.sv``, which

@@ -7,50 +7,170 @@ and decodes the P1 symbol, turns the P2 pilots into both transmitters' channel
 responses in five pair SRAMs, and answers the equalizer's requests with
 interpolated estimates, four carriers per clock.
 
-![Routed layout](runs/r12_routed.png)
+![Routed layout](runs/r13_routed.png)
 
-**Status: release 3.0, SIGNOFF PASS** in run R12: the lower-power revision
-of release 2.0, with the same function, outline, pins, margins and
-testbench, and 81 clock gates in front of nearly every register. The
-workload takes 16.55 mW by sign-off's count, 63% below release 2.0's 44.79
-mW (23.3 mW against 48.3 mW with the SRAMs counted by access). It was built
-with `make signoff` and judged with `--release` from a clean checkout.
-Releases 1.0 to 2.0 still build and pass from their own commits
+**Status: release 3.1, not signed off (SIGNOFF OPEN)** in run R13. Release
+3.1 mends the numbering of P2 symbols (design review F18) and is laid out
+again with release 3.0's flow, outline and pins. Every sign-off check of
+the block passes except the testbench's `ring` run, its repeats on the two
+netlists, and the coverage and mutant checks, which need every run to pass.
+The `ring` run expects `car_error` alone for a 1K P2 symbol with the
+extended bit while no decode result is held, where specification 6.5
+sets `p2_dropped` as well, as the design now does. These items stand in
+`tb/pending`, and `make check-ring-tail` runs the rest of that run with
+the one expected status changed ([Release 3.1](#release-31)). Releases 1.0
+to 3.0 still build from their own commits
 ([Earlier releases](#earlier-releases)).
 
 ## Targets and results
 
 The table gives each target of the specification against its measured
-result in run R12, the layout of release 3.0. `runs/` has the records of
+result in run R13, the layout of release 3.1. `runs/` has the records of
 every run. Timing is at the slow corner (1.08 V, 125 C) with 5% derates,
 hold at every corner, all from the sign-off command's own extraction.
 
-| Target | Specification | Measured in R12 |
+| Target | Specification | Measured in R13 |
 |---|---|---|
-| Workload power | at most 31.3 mW, 30% below release 2.0's 44.79 mW (typical corner, func mode, the testbench's workload) | 16.55 mW by sign-off; 23.3 mW with the SRAMs counted by access (release 2.0: 48.3 mW so counted) |
-| `core_clk` setup, func | 103 MHz (9.708 ns), 0.3 ns uncertainty; release target at least +1.0 ns | +1.049 ns |
-| Hold, every mode and corner | 50 ps uncertainty; at least +0.10 ns on every SRAM input at the fast corner | +0.123 ns (fast corner, an address pin of the decoder's SRAM); every SRAM input at least that |
-| Recovery of the resets | at least +4.0 ns at the slow corner in every mode | +7.246 ns func, +4.773 ns shift and capture (reset edges timed at the mean clock arrival, specification 11.3) |
-| Removal of the resets | met in every mode | +0.292 ns func, +0.281 ns shift and capture (fast corner) |
-| Reset trees | depth and delay as planned (specification, section 11.1) | core 7 levels, 1.258 ns; ring 3 levels, 0.648 ns (`make check-reset-tree`) |
-| Port budgets | limits file, by interface | met (sign-off `sdc`, `constrained`, port skew 0.140 ns) |
-| Clock insertion delay | at most 2.7 ns, gated branches included | 2.103 ns (`make check-clock`; sign-off mean 1.984 ns) |
-| Clock skew | at most 0.6 ns, gated branches included | 0.492 ns (`make check-clock`, SRAM clock pins included); 0.271 ns (sign-off) |
-| Clock gate enables | met at every gate | worst setup slack 1.576 ns (`make check-clock`) |
+| Workload power | at most 31.3 mW, 30% below release 2.0's 44.79 mW (typical corner, func mode, the testbench's workload) | 16.53 mW by sign-off; 23.3 mW with the SRAMs counted by access (release 2.0: 48.3 mW so counted) |
+| `core_clk` setup, func | 103 MHz (9.708 ns), 0.3 ns uncertainty; release target at least +1.0 ns | +1.169 ns |
+| Hold, every mode and corner | 50 ps uncertainty; at least +0.10 ns on every SRAM input at the fast corner | +0.138 ns (fast corner); every SRAM input at least +0.143 ns (layout tool on the routed extraction) |
+| Recovery of the resets | at least +4.0 ns at the slow corner in every mode | +7.305 ns func, +5.031 ns shift and capture (reset edges timed at the mean clock arrival, specification 11.3) |
+| Removal of the resets | met in every mode | +0.343 ns func, +0.326 ns shift and capture (fast corner) |
+| Reset trees | depth and delay as planned (specification, section 11.1) | core 7 levels, 1.218 ns; ring 3 levels, 0.625 ns (`make check-reset-tree`) |
+| Port budgets | limits file, by interface | met (sign-off `sdc`, `constrained`, port skew 0.198 ns) |
+| Clock insertion delay | at most 2.7 ns, gated branches included | 2.152 ns (`make check-clock`; sign-off mean 1.989 ns) |
+| Clock skew | at most 0.6 ns, gated branches included | 0.365 ns (`make check-clock`, SRAM clock pins included); 0.320 ns (sign-off) |
+| Clock gate enables | met at every gate | worst setup slack 1.598 ns (`make check-clock`) |
 | Request to first estimate beat | at most 10 cycles | 10 cycles (bench `workload`) |
 | 32K P2 symbol | 6,961 cycles | 6,961 cycles (bench `workload`) |
 | P1 decode (recorded) | about 9,500 cycles at 16 lanes | 8,819 cycles (bench `workload`) |
 | Channel estimate error, one path at N/64 | specification, section 8.3: at most 6.7% own, 14.6% leakage | 6.34% and 14.28% rms (model test) |
 | Die area | at most 5,542,100 um2 | 5,542,070 um2 (2,627.52 x 2,109.24 um), release 1.0's outline |
-| Pins and abstract | release 2.0's | same places and layers; antenna areas of 268 pins differ (`release/psync_lef_differences.tsv`) |
+| Pins and abstract | release 3.0's | same places and layers; antenna areas of 216 pins differ (`release/psync_lef_differences.tsv`) |
 | Signal layers | Metal1 to Metal5; TopMetal2 left free | as specified |
-| Static IR drop | at most 3% per rail | 0.183% |
-| DRC and LVS | clean | 0 markers, the kit's extra rules too; LVS clean |
-| Coverage and mutants | as release 2.0; mutants at least 85% and 70% | 99.75% of lines, 98.77% of branches; mutants 96.7% and 75% |
-| Cells | about 31,000 planned; 40,472 logic cells at 16 offset lanes, the lowest setting (specification, section 12) | 35,964 logic cells as sign-off counts them in the synthesis netlist; 50,418 placed cells; 2,249 spare cells in the layout (1,577 gates, 89 flops, 583 ties) |
-| Bench time | under 30 s for the twelve runs on an idle machine (release 2.0) | 34.5 s in the release build and 33.3 s in the development run, each with the rehearsal's sign-off beside it (missed, see below) |
+| Static IR drop | at most 3% per rail | 0.171% |
+| DRC and LVS | clean | 0 markers, the kit's extra rules too (separate run); LVS clean |
+| Testbench | every run passes | 11 of 12 runs pass; the `ring` run fails at its extended-bit status (open, see above) |
+| Coverage and mutants | as release 2.0; mutants at least 85% and 70% | not run by sign-off while the `ring` run fails (open); on a scratch copy with that status changed: 99.7% of lines, 98.8% of branches, mutants 96.7% and 75% |
+| Cells | about 31,000 planned; 40,472 logic cells at 16 offset lanes, the lowest setting (specification, section 12) | 36,270 logic cells as sign-off counts them in the synthesis netlist; 51,428 placed cells; 2,141 spare cells in the layout (1,501 gates, 85 flops, 555 ties) |
+| Bench time | under 30 s for the twelve runs on an idle machine (release 2.0) | 23.6 s in the development sign-off, beside other runs; not comparable with release 3.0's 34.5 s, because the `ring` run now stops early and the workload under stalls moved to the extra bench (see below) |
 
-## Release 3.0
+## Release 3.1
+
+Release 3.1 is the release 3.0 block with the P2 numbering mended (run
+record R13, design review F18). It is commit 407da71. A clean checkout of
+it was built with `make signoff`, which gave SIGNOFF OPEN for the block
+(`psync`, 28 checks passed) and for the metal-only rehearsal
+(`psync-metal`, 27), open only on the testbench items above, with every
+project check passing and both final DEFs equal to the development
+tree's. Judged with `signoff run signoff/psync.toml --release`, the same
+build gives SIGNOFF FAIL on the same items, since a release admits no open
+item: the block is handed off from this database as not signed off. The
+kit's extra DRC rules ran clean on the same GDS in a separate run.
+
+What changed against release 3.0:
+
+- P2 numbering. Every symbol with a P2 code that begins while a decode
+  result is held now takes the next l, also a 1K to 4K symbol with the
+  extended bit, which is malformed, and a symbol past its own size's
+  N<sub>P2</sub>. Release 3.0 skipped both, so the next symbol used the
+  wrong PN bit and its estimates came out negated. A 1K to 4K symbol with
+  the extended bit also sets `p2_dropped` when no result is held or its l
+  is past N<sub>P2</sub> (specification 6.5). A chip that never sends these
+  symbols sees no difference.
+- Testbench runs. The new generated case `p2_numbering` is one of the
+  twelve bench runs and fails on release 3.0. The workload under stalls
+  and `p2_numbering` under stalls run as an extra bench of the sign-off
+  configuration. The `ring` run and the checks that need it are open, as
+  above; `make check-ring-tail` stands in for the rest of that run in CI
+  and in `make signoff`.
+- Documents. Six port figures and rules that release 3.0 showed but the
+  documents did not state, or stated wrongly, are now given: the sample
+  pause of 54 cycles after a detection, the decode time at `p1_stb`, the
+  two ring edges after a ring reset, `req_ready` after a timeout, which P2
+  symbols a detection drops in terms of `p1_stb`, and the store timeout
+  figure, stated once in the interface.
+- Layout. Laid out again with release 3.0's flow, outline and pins. Two
+  faults of the clock tree stage that the rehearsal's base showed were
+  mended without a change to the block's layout (run record R13, section
+  3). Func setup +1.169 ns, hold +0.138 ns, power 16.53 mW.
+
+The chip team takes the following from `make handoff`, in `build/handoff/`:
+
+| View | Release 3.1 |
+|---|---|
+| GDS, netlist, SPEF | `psync.gds`, `psync.v`, `psync.spef`, new base and metal layers |
+| Liberty, slow and fast | `psync_slow.lib`, `psync_fast.lib`, new; copies in `release/` |
+| SDC of each mode | `psync_func.sdc`, `psync_shift.sdc`, `psync_capture.sdc`, unchanged constraints |
+| LEF | `psync.lef` in `release/`: outline, pins, pin layers and obstructions equal to release 3.0's; only the antenna gate and diffusion areas of 216 pins differ, as listed in `release/psync_lef_differences.tsv` |
+| Spare list | `psync_spares.tsv`, new places, 79 groups; copy in `release/` |
+
+Open: the testbench's `ring` run expects the status of release 3.0 for a
+1K P2 symbol with the extended bit, so it fails at that symbol on 3.1, on
+the RTL and on both netlists, and sign-off's coverage and mutant checks,
+which need every run to pass, do not run. These items stand in
+`tb/pending`, and the block is not signed off until the testbench's
+expectation follows specification 6.5.
+The rest of the ring run passes in `make check-ring-tail`, and the
+coverage and mutant checks pass on a scratch copy with that status
+changed (verification notes, sections 1 and 3). The items of release 3.0
+below stand as well: sign-off's SRAM power count is low by the
+independence of its pin states, unit-level clock gates worth about 1.5 mW
+are left for the derivative, and what this block's sign-off does not check
+is listed for the chip in the integration notes, section 8. Run record
+R13, section 8, lists the rest.
+
+## Earlier releases
+
+Releases 1.0 (commit 5d6327b, run R08), 1.1 (commit 66ea3ed, ECO 1 for
+finding F13, run R09), 1.2 (commit 873a1e5, ECO 2 for finding F14, run
+R10), 2.0 (commit 5d11089, run R11) and 3.0 (commit 09c68d2, run R12) are
+rebuilt from their own commits with `make rebuild-v1.0`, `rebuild-v1.1`,
+`rebuild-v1.2`, `rebuild-v2.0` or `rebuild-v3.0`. The target clones the release commit into
+`build/releases/<release>/` and runs that commit's own targets there, with
+its own RTL, scripts, constraints and sign-off configuration. The layout is
+built with 8 threads, as in the release runs, because the router's result
+depends on the thread count, and every final DEF is compared with the hash
+that its release run gave. The release's own sign-off target then runs with
+4 threads (`RELEASE_SIGNOFF_THREADS`). A clone that is already at the right
+commit is reused, so remove its folder for a clean build.
+
+| Target | Layouts built and compared | Sign-off |
+|---|---|---|
+| `make rebuild-v1.0` | release 1.0 (`make final`) | `make signoff`: `psync` and the project's checks |
+| `make rebuild-v1.1` | releases 1.0 and 1.1 (`make eco1-layout`) | `make eco1-signoff`: `psync-eco1` and its checks |
+| `make rebuild-v1.2` | releases 1.0, 1.1 and 1.2 (`make eco2-layout`) | `make eco2-signoff`: `psync-eco2` and its checks |
+| `make rebuild-v2.0` | release 2.0 and its metal rehearsal (`make final eco-metal`) | `make signoff`: `psync`, `psync-metal` and their checks |
+| `make rebuild-v3.0` | release 3.0 and its metal rehearsal (`make final eco-metal`) | `make signoff`: `psync`, `psync-metal` and their checks |
+
+Release 2.0's own `signoff` target writes the metal run's log under
+`build/signoff` before anything has made that folder, so from a clean tree
+that sign-off never started (fixed in 3.0 by making the folder first), and
+the `eco-metal` target of 2.0 and 3.0, run after `final` alone, writes into
+`build/metal` before its scratch base makes that folder (fixed in 3.1).
+`make rebuild-v2.0` and `rebuild-v3.0` make these folders in the release
+tree before they call the release's targets, and leave the release's files
+as they are.
+
+In a development run from this repository's head, `make rebuild-v1.2`
+took 71 minutes: its three final DEFs were equal to those of the release
+runs, and sign-off gave `SIGNOFF PASS psync-eco2: 32 passed; not
+applicable: lock, levels`, with every check of the project passing. The
+same target run again in the clean checkout of release 2.0 took 101
+minutes beside the release run, with the same DEFs and verdict (run record
+R11, section 8). In the release run of 3.0, `make rebuild-v2.0` in the
+clean checkout of release 3.0 took 79 minutes beside the other runs, with
+both DEFs equal to R11's, `SIGNOFF PASS psync: 31 passed` and `SIGNOFF
+PASS psync-metal: 30 passed` (run record R12, section 10). Beside the
+release run of 3.1, `make rebuild-v3.0` in the development tree rebuilt
+release 3.0 with both final DEFs equal to R12's, `SIGNOFF PASS psync: 31
+passed` and `SIGNOFF PASS psync-metal: 30 passed`, and every check of the
+project passing (run record R13, section 7). Sign-off's lock
+check looks for the locked limits beside the project's root, so in a folder
+under `build/` it finds none and reports itself as not applicable; the
+limits file of each release commit is equal to the locked one.
+
+### Release 3.0
 
 Release 3.0 is commit 09c68d2 (run record R12). A clean checkout of it
 was built with `make signoff`, which gave SIGNOFF PASS for the block
@@ -126,50 +246,6 @@ edge, the trunk's double spacing) is listed for the chip in the integration
 notes, section 8. Unit-level clock gates above the group gates, worth about
 1.5 mW at the workload, are left for the low-power derivative (run record
 R12, section 2.1). Run record R12, section 11, lists the rest.
-
-## Earlier releases
-
-Releases 1.0 (commit 5d6327b, run R08), 1.1 (commit 66ea3ed, ECO 1 for
-finding F13, run R09), 1.2 (commit 873a1e5, ECO 2 for finding F14, run
-R10) and 2.0 (commit 5d11089, run R11) are rebuilt from their own commits
-with `make rebuild-v1.0`, `rebuild-v1.1`, `rebuild-v1.2` or
-`rebuild-v2.0`. The target clones the release commit into
-`build/releases/<release>/` and runs that commit's own targets there, with
-its own RTL, scripts, constraints and sign-off configuration. The layout is
-built with 8 threads, as in the release runs, because the router's result
-depends on the thread count, and every final DEF is compared with the hash
-that its release run gave. The release's own sign-off target then runs with
-4 threads (`RELEASE_SIGNOFF_THREADS`). A clone that is already at the right
-commit is reused, so remove its folder for a clean build.
-
-| Target | Layouts built and compared | Sign-off |
-|---|---|---|
-| `make rebuild-v1.0` | release 1.0 (`make final`) | `make signoff`: `psync` and the project's checks |
-| `make rebuild-v1.1` | releases 1.0 and 1.1 (`make eco1-layout`) | `make eco1-signoff`: `psync-eco1` and its checks |
-| `make rebuild-v1.2` | releases 1.0, 1.1 and 1.2 (`make eco2-layout`) | `make eco2-signoff`: `psync-eco2` and its checks |
-| `make rebuild-v2.0` | release 2.0 and its metal rehearsal (`make final eco-metal`) | `make signoff`: `psync`, `psync-metal` and their checks |
-
-Release 2.0's own `signoff` target writes the metal run's log under
-`build/signoff` before anything has made that folder, so from a clean tree
-that sign-off never started (fixed in 3.0 by making the folder first), and
-its `eco-metal` target, run after `final` alone, writes into `build/metal`
-before its scratch base makes that folder. `make rebuild-v2.0` makes both
-folders in the release tree before it calls the release's targets, and
-leaves the release's files as they are.
-
-In a development run from this repository's head, `make rebuild-v1.2`
-took 71 minutes: its three final DEFs were equal to those of the release
-runs, and sign-off gave `SIGNOFF PASS psync-eco2: 32 passed; not
-applicable: lock, levels`, with every check of the project passing. The
-same target run again in the clean checkout of release 2.0 took 101
-minutes beside the release run, with the same DEFs and verdict (run record
-R11, section 8). In the release run of 3.0, `make rebuild-v2.0` in the
-clean checkout of release 3.0 took 79 minutes beside the other runs, with
-both DEFs equal to R11's, `SIGNOFF PASS psync: 31 passed` and `SIGNOFF
-PASS psync-metal: 30 passed` (run record R12, section 10). Sign-off's lock
-check looks for the locked limits beside the project's root, so in a folder
-under `build/` it finds none and reports itself as not applicable; the
-limits file of each release commit is equal to the locked one.
 
 ### Release 2.0
 
@@ -248,17 +324,17 @@ The test command is `.ci/run`, which runs `make ci`. The main targets are:
 
 | Target | What it does |
 |---|---|
-| `make ci` | the model's tests; the request rate and P1 pattern benches with their self-tests; sign-off of the RTL, testbench, coverage and mutants; the flow through placement with its constraint, macro, supply, floorplan and per-mode timing checks; equivalence of the placed netlist; `signoff run --early` on the placed DEF |
+| `make ci` | the model's tests; the request rate and P1 pattern benches and the ring run's stand-in with their self-tests; sign-off of the RTL, testbench, coverage and mutants; the flow through placement with its constraint, macro, supply, floorplan and per-mode timing checks; equivalence of the placed netlist; `signoff run --early` on the placed DEF |
 | `make place` | synthesis, floorplan, spare cells, reset trees and placement (`build/flow/def/3_place.def`) |
 | `make final` | clock tree, routing, the repair stage on the detailed routes (`make eco`), fill and GDS (`build/flow/gds/psync.gds`); every mode is timed after placement, the clock tree and routing |
 | `make handoff` | hand-off views of the final layout in `build/handoff/` |
 | `make release-views` | copies the LEF, both Liberty models and the spare list into `release/` |
 | `make eco-metal` | the metal-only rehearsal: scratch base with the F13 and F14 faults (`build/metal/base`), fixed on spare cells in metal alone (`build/metal/gds/psync.gds`) |
 | `make signoff` | everything from a clean checkout to GDS, the hand-off views and the rehearsal, then `signoff run` of `signoff/psync.toml` and `signoff/psync_metal.toml` side by side and the project's own checks on both layouts |
-| `make rebuild-v1.0`, `rebuild-v1.1`, `rebuild-v1.2`, `rebuild-v2.0` | an earlier release from its own commit, in `build/releases/` |
+| `make rebuild-v1.0`, `rebuild-v1.1`, `rebuild-v1.2`, `rebuild-v2.0`, `rebuild-v3.0` | an earlier release from its own commit, in `build/releases/` |
 | `make power-analysis` | after a sign-off run: register groups with their load share and holding power, every clock gate with its enable and duty, the SRAMs' power by access count, and the clock tree by level, gate and unit |
 | `make timing`, `make record-paths` | setup and hold of every stage at both corners; the worst setup, hold, recovery and removal paths of a sign-off run |
-| `make check-floorplan`, `check-flow`, `check-scan`, `check-xprop`, `check-clock`, `check-views`, `check-reset-tree`, `check-spares`, `check-request-rate`, `check-p1-patterns` | the project's own checks, each with a `-selftest` target that shows it failing on a bad input |
+| `make check-floorplan`, `check-flow`, `check-scan`, `check-xprop`, `check-clock`, `check-views`, `check-reset-tree`, `check-spares`, `check-request-rate`, `check-p1-patterns`, `check-ring-tail` | the project's own checks, each with a `-selftest` target that shows it failing on a bad input |
 
 `build/` holds every result and is never committed.
 
@@ -280,9 +356,10 @@ NumPy for the model.
 | `constraints/` | SDC for the modes func, shift and capture |
 | `flow/` | flow settings and hooks: floorplan, pins, power grid, scan, clock tree, routing |
 | `scripts/` | the project's own checks and layout helpers |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `signoff/` | sign-off configuration and locked limits; open items of the testbench in `tb/pending` |
 | `release/` | the hand-off LEF, Liberty models and spare list, rebuilt and compared in every sign-off run |
 | `tests/faults/` | the faults that every sign-off run plants |
+| `tests/ring_tail/` | the one expected status that `make check-ring-tail` changes in its copy of the testbench |
 | `eco/` | the metal-only ECO stage and its rehearsal |
 | `runs/` | run table, run records, pictures and report excerpts |
 | `tools/` | everything that names the team's tools |
