@@ -265,6 +265,14 @@ levels`` and ``SIGNOFF PASS psync-metal: 30 passed``, with every check of
 the project passing. The lock check is not applicable in a folder under
 ``build/``.
 
+Continuous integration (``.ci/run`` with an empty home folder) passed on a
+clean clone of f6e7d79, the documents' commit after the release, in 2
+minutes 38 seconds: the model's tests, the request rate, P1 pattern and
+ring run stand-in benches with their self-tests, sign-off's lock, design,
+bench, coverage and mutant checks (open on the ``tb/pending`` rows), the
+flow through placement with its checks, equivalence of the placed netlist
+(equivalent) and the early sign-off checks.
+
 8. Open and not checked
 =======================
 
