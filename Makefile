@@ -574,45 +574,6 @@ check-p1-patterns-selftest:
 	@echo "check-p1-patterns-selftest: the bench failed on the stuck counter bit, as it must"
 
 #------------------------------------------------------------------------------
-# Ring run with the extended-bit status of specification 6.5
-#------------------------------------------------------------------------------
-
-# The testbench's ring run expects car_error alone for a 1K P2 symbol with
-# the extended bit while no decode result is held, where specification 6.5
-# sets p2_dropped as well. The run stops there and leaves the rest of its
-# malformed-symbol and reset tail unchecked, so this check runs a copy of the
-# testbench with that one expected status changed.
-RING_TAIL_RTL ?= $(RTL_FILES)
-RING_TAIL_DIR ?= $(CHECKS)/ring-tail
-
-.PHONY: check-ring-tail check-ring-tail-selftest
-
-PROJECT_CHECKS += check-ring-tail
-
-check-ring-tail:
-	rm -rf $(RING_TAIL_DIR) && mkdir -p $(RING_TAIL_DIR)/tb
-	cp tb/psync_tb.sv $(RING_TAIL_DIR)/tb/psync_tb.sv
-	patch -s -d $(RING_TAIL_DIR) -p1 < tests/ring_tail/extended_bit_status.patch
-	$(call logged,$(call CHECK_SIM_CMD,psync_tb) $(MODEL_FILES) $(RING_TAIL_RTL) $(RING_TAIL_DIR)/tb/psync_tb.sv \
-	    +test=ring +period_ns=9.708,$(RING_TAIL_DIR)/ring.log,dropped|status|BENCH)
-	@! grep -q "BENCH FAIL" $(RING_TAIL_DIR)/ring.log
-	@tail -n 1 $(RING_TAIL_DIR)/ring.log | grep -q "^BENCH PASS"
-
-# The check must fail on the release 3.0 front end, which sets car_error
-# alone for that symbol.
-RING_TAIL_SELFTEST := $(CHECKS)/ring-tail-selftest
-
-check-ring-tail-selftest:
-	rm -rf $(RING_TAIL_SELFTEST) && mkdir -p $(RING_TAIL_SELFTEST)
-	cp -r rtl $(RING_TAIL_SELFTEST)/
-	patch -s -d $(RING_TAIL_SELFTEST) -p1 < tests/faults/p2_numbering_3p0.patch
-	! $(MAKE) --no-print-directory check-ring-tail RING_TAIL_DIR=$(RING_TAIL_SELFTEST)/run \
-	    RING_TAIL_RTL="$(addprefix $(RING_TAIL_SELFTEST)/,$(RTL_FILES))" > $(RING_TAIL_SELFTEST)/ring.log 2>&1
-	grep "BENCH FAIL status 0000 and 0004 after 1K P2 with the extended bit, expected 0005 once" \
-	    $(RING_TAIL_SELFTEST)/run/ring.log
-	@echo "check-ring-tail-selftest: the run failed on the release 3.0 front end, as it must"
-
-#------------------------------------------------------------------------------
 # Power analysis: register groups and clock tree cells
 #------------------------------------------------------------------------------
 
@@ -811,7 +772,6 @@ ci:
 	python3 model/test_model.py
 	$(MAKE) --no-print-directory check-request-rate check-request-rate-selftest
 	$(MAKE) --no-print-directory check-p1-patterns check-p1-patterns-selftest
-	$(MAKE) --no-print-directory check-ring-tail check-ring-tail-selftest
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-flow check-flow-selftest

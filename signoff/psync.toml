@@ -179,13 +179,11 @@ patch = "tests/faults/p2_ready_late.patch"
 fails = "bench:run/test=review"
 
 # The release 1.2 CORDIC, which turns a zero correlation vector (finding
-# F16). The ring run's tail catches it, and while the ring run stops at its
-# extended-bit status the project's own copy of that run does.
+# F16)
 [[fault]]
-name    = "zero_vector_turns"
-patch   = "tests/faults/zero_vector_turns.patch"
-command = "make check-ring-tail"
-says    = "BENCH FAIL frequency word moved by a detection on silent input"
+name  = "zero_vector_turns"
+patch = "tests/faults/zero_vector_turns.patch"
+fails = "bench:run/test=ring"
 
 # The release 3.0 front end, which numbers a P2 symbol only when it admits
 # it, which the P2 numbering test must catch
