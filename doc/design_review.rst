@@ -184,7 +184,7 @@ testbenches and the flow. They are listed with the same columns.
      - A part A decoded and held, the store EMPTY, then a 1K P2 symbol with ``car_tuser`` 0x19 (code 1 with the extended bit, so malformed) and a well-formed 1K symbol. The front end numbered a symbol only when it had room for it, and took 1K to 4K with the extended bit for a reserved code, so the malformed symbol took no l and the next one took l = 0 instead of 1: every estimate of it came out negated (H1 (-1174, -354) where (1174, 354) is due), and so did every later symbol of the frame whose PN bit differs. A 32K symbol past its N\ :sub:`P2` between two 1K symbols took no l either, and a 1K symbol with the extended bit while no result was held set ``car_error`` without ``p2_dropped``.
      - high
      - Every first beat with a P2 code (1 to 6, with or without the extended bit) that is taken while a result is held advances the count, which stops at 16. Admission is by l below N\ :sub:`P2` of the symbol's own size, as before. A 1K to 4K symbol with the extended bit counts as a P2 symbol for ``p2_dropped`` and stays malformed (specification 6.5). New layout, release 3.1.
-     - bench ``p2_numbering`` (1K, 2K and 4K frames with extended-bit symbols, sizes past their own N\ :sub:`P2`, 32 numbered symbols after one decode, status after each), which fails on release 3.0 with "estimate beat 0 (request 0, beat 0) differs"; planted fault ``p2_numbering_3p0``; ``make check-ring-tail``. The testbench's ``ring`` run still expects ``car_error`` alone for the extended-bit symbol, and stays open (verification notes, section 1).
+     - bench ``p2_numbering`` (1K, 2K and 4K frames with extended-bit symbols, sizes past their own N\ :sub:`P2`, 32 numbered symbols after one decode, status after each), which fails on release 3.0 with "estimate beat 0 (request 0, beat 0) differs"; bench ``ring`` (status 0005 for a 1K P2 symbol with the extended bit while no result is held), which fails on release 3.0 with "status 0000 and 0004 after 1K P2 with the extended bit, expected 0005 once"; planted fault ``p2_numbering_3p0``.
 
 3. Second plan review
 =====================

@@ -568,11 +568,9 @@ The chip must add the following, which the block does not hold:
 8. Not checked
 ==============
 
-The block's sign-off on run R13 passed every check but the testbench's
-``ring`` run, which expects release 3.0's status for a 1K P2 symbol with the
-extended bit, its repeats on both netlists, and the coverage and mutant
-checks, which need every run to pass (README, release 3.1). The following were not checked by it,
-and each is left to the chip or to a later run:
+The block's sign-off passed every check in run R14 (release 3.1, on the
+layout of run R13). The following were not checked by it, and each is left
+to the chip or to a later run:
 
 - Crosstalk. Timing used extracted parasitics with 5% derates, and no
   coupling or noise analysis was run.
@@ -740,7 +738,7 @@ state and counters directly, so its fix took a cone of 69 gates, some of
 them from groups up to 500 um away where the nearer groups had run out of
 the kind. In release 3.1 the flag's cone stops at nets that other
 registers already read, and the fix takes 5 gates. A larger fix near
-the decoder could still run out of spares. In run R13 the rehearsal's
-sign-off stands open only on the testbench items of the block's sign-off
-(section 8). The change logs and layouts are given in run records R11 to
+the decoder could still run out of spares. The rehearsal of run R13 was
+signed off in run R14 with the release (SIGNOFF PASS, its final DEF equal
+to R13's). The change logs and layouts are given in run records R11 to
 R13.

@@ -81,19 +81,6 @@ random gaps on every valid and back-pressure on every ready, and
 them, its bench check and its gate-level runs do not, and a release run
 leaves them out.
 
-The ``ring`` run stops at its second malformed symbol. It expects
-``car_error`` alone (status 0004) for a 1K P2 symbol with the extended bit
-while no decode result is held, where specification 6.5 sets ``p2_dropped``
-as well (0005), as the design does. The run, and with it sign-off's coverage
-and mutant checks, which need every run to pass, stay open in
-``tb/pending``. ``make check-ring-tail`` runs a copy of the testbench with
-that one expected status changed (``tests/ring_tail/extended_bit_status.patch``),
-so that the rest of the ring run's tail (the other malformed symbols, both
-resets during a transfer, the detection on silent input of finding F16 and
-the fresh configuration after a core reset) is still checked. It passes on
-the design, and its self-test requires it to fail on the release 3.0 front
-end. It runs in CI and in ``make signoff``.
-
 The twelve runs are meant to take less than 30 s together. Most of it goes to
 two sweeps whose length is set by the design. Every core reset point of the
 ``ring_reset`` sweep that checks the configuration waits about 9,000 cycles
@@ -104,38 +91,35 @@ once in 3,072 samples (24,576 cycles), so its 27 detections take 664,000 of
 its 688,000 cycles. The testbench moves ``rst_n`` and checks ``ring_sdo`` a
 quarter period after a clock edge only in the cycles where that matters,
 because every extra time step makes the simulator evaluate the whole design.
-The sign-off bench check of the tree for release 2.0 gave the following
-times per run (simulator wall time, with a load average of 13 to 16 on 15
-cores).
+
+The twelve runs of release 3.1 were timed on an idle machine with
+sign-off's bench check alone, one run after another (``--only bench -j 1``,
+signoff 1.6d), three times: 39.8 s, 37.8 s and 37.1 s (its figure
+``rtl_simulation_s``, the sum of the simulator's wall times). The second of
+the three gave the following times per run.
 
 =================================== ========
 Run                                 Time
 =================================== ========
-``workload``                        0.54 s
-``stalls +seed=1``                  0.64 s
-``core_reset``                      0.82 s
-``core_reset +stall=1 +seed=3``     0.84 s
-``ring_reset``                      11.75 s
-``ring``                            1.83 s
+``workload``                        0.61 s
+``core_reset``                      1.04 s
+``core_reset +stall=1 +seed=3``     1.03 s
+``ring_reset``                      15.22 s
+``ring``                            2.37 s
 ``sizes +seed=2``                   0.96 s
-``sizes +stall=1 +seed=4``          0.82 s
-``p1offsets``                       2.79 s
-``protocol``                        0.49 s
-``protocol +stall=1 +seed=5``       0.49 s
-``review``                          7.19 s
-Total                               29.1 s
+``sizes +stall=1 +seed=4``          1.10 s
+``p1offsets``                       3.79 s
+``protocol``                        0.57 s
+``protocol +stall=1 +seed=5``       0.58 s
+``p2_numbering``                    0.94 s
+``review``                          9.60 s
+Total                               37.8 s
 =================================== ========
 
-In run R11 the same check took 27.1 s with only one DRC job on the machine,
-and 24.6 s and 34.5 s in the two sign-off runs, which shared it with layout
-and sign-off runs. The gated RTL of release 3.0 costs the simulator about a
-fifth more: 33.3 s in the development sign-off of run R12 and 34.5 s in its
-release build (``ring_reset`` 14.2 s, ``review`` 7.5 s), both beside the
-rehearsal's sign-off. The 30 s are missed, and an idle machine was not
-measured. In run R13 the twelve runs took 23.6 s beside other runs, but the
-``ring`` run stops at its extended-bit status there and the workload under
-stalls moved to the extra bench, so that figure does not compare with the
-earlier ones.
+The twelve runs of release 3.0 took 37.7 s on the same machine in the same
+way. The target of 30 s is missed. The gated RTL of release 3.0 costs the
+simulator about a fifth more than release 2.0's, whose twelve runs took
+29.1 s under a load of 13 to 16 on 15 cores.
 
 The issue rate of back-to-back requests (specification 8.2, finding F17) is
 checked by a unit bench of its own, ``tb/psync_request_rate_tb.sv``, which
@@ -412,15 +396,11 @@ a copy of the decoder: "PATTERNS FAIL case 11: ok 0 offset -34 S1 7 S2 0 n1
 own draw still counts 93 as a survivor, because its check runs the locked
 testbench alone.
 
-Release 3.1 mends the P2 numbering (finding F18). Sign-off's mutant and
-coverage checks cannot run on it, because both need every run to pass and
-the ``ring`` run stops at the extended-bit status (section 1). They were run
-instead on a scratch copy of the project whose testbench had that one
-expected status changed, with ``--only bench,coverage,mutants`` (signoff
-1.6d). That is not a sign-off result. It gave 29 of 30 and 15 of 20, and
-99.7% of lines and 98.8% of branches, each by the twelve runs alone. The
-survivors are those of release 3.0 under the numbers of the new draw, whose
-order the edit to the front end moved: 9, 92, 93 and 96 as before, 106 (the
+Release 3.1 mends the P2 numbering (finding F18), which moves the order of
+the draw. Its sign-off mutants check (signoff 1.6d, run R14) gave 29 of 30
+and 15 of 20, by the twelve runs alone, and its coverage check 99.7% of
+lines and 98.8% of branches. The survivors are those of release 3.0 under
+the numbers of the new draw: 9, 92, 93 and 96 as before, 106 (the
 ``step[5]`` mutant, 107 before) and 108 (``p1a_first``, 109 before).
 
 ============================================== ====================================================================
@@ -458,15 +438,16 @@ of ``product_halves`` (mutants 107, 106)       and 11 of the same sample, from `
 
 Every sign-off run plants the faults below in a copy of the project and its
 build, one at a time, and fails unless each of them fails a check that passes
-on the clean copy. The first eleven are small RTL changes kept as patches in
-``tests/faults/``. They are the changes of section 2, with the behaviour from
-before the fixes of R14 and R15 put back, the chain's reset value from before
-finding F5, the RTL of releases 1.0 and 1.1 where findings F13 and F14
-changed it, and a clock gate of release 3.0 opened a stage early. The
-patches apply to the gated RTL of release 3.0; those of ``last_pair_reversed``
-and ``p2_ready_1p1`` were rewritten for it, with the same changes of
-behaviour. The other five each damage one input of the project's own
-checks. The faults are listed in the following table with the runs or the
+on the clean copy. The first thirteen are small RTL changes kept as patches
+in ``tests/faults/``. They are the changes of section 2, with the behaviour
+from before the fixes of R14 and R15 put back, the chain's reset value from
+before finding F5, the RTL of releases 1.0 and 1.1 where findings F13 and
+F14 changed it, the CORDIC of release 1.2 (finding F16), the P2 front end of
+release 3.0 (finding F18), and a clock gate of release 3.0 opened a stage
+early. The patches apply to the RTL of release 3.1; those of
+``last_pair_reversed`` and ``p2_ready_1p1`` were rewritten for the gated RTL
+of release 3.0, with the same changes of behaviour. The other five each
+damage one input of the project's own checks. The faults are listed in the following table with the runs or the
 check that caught them.
 
 ============================= ========================================== ==================================================
@@ -492,6 +473,13 @@ Fault                         Breaks                                     Caught 
                               free with its report (F14)
 ``p2_ready_late``             the P2 front end sees the decode result    ``review``, the first beat test
                               one cycle late
+``zero_vector_turns``         the CORDIC turns a zero correlation        ``ring``, where a detection on silent input with
+                              vector, so a detection on silent input     the loop on moves the frequency word
+                              moves the frequency word (F16)
+``p2_numbering_3p0``          a P2 symbol is numbered only when it is    ``p2_numbering``, where estimates come out negated,
+                              admitted, and a 1K to 4K symbol with the   and ``ring``, where the extended-bit symbol gives
+                              extended bit is taken for a reserved code  0004 for 0005
+                              (F18)
 ``pair_gate_early``           the clock gate of the front end's pair     ``workload``, where the estimates differ from the
                               word opens on the pilot stage, one cycle   model's
                               before the pair (release 3.0)

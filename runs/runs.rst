@@ -28,6 +28,7 @@ R10   873a1e5    ECO 2       +1.143     0          +0.119     0          0      
 R11   5d11089    release     +1.116     0          +0.129     0          0        850,313        r11
 R12   09c68d2    release     +1.049     0          +0.123     0          0        846,813        r12
 R13   407da71    release     +1.169     0          +0.138     0          0        858,574        r13
+R14   6664c35    release     +1.169     0          +0.138     0          0        858,574        r14
 ===== ========== =========== ========== ========== ========== ========== ======== ============== =========
 
 R01 and R02 give the synthesized cell area, R03 and R04 the placed area with
@@ -50,7 +51,7 @@ scratch base. R12 is release 3.0: the same function with 81 clock
 gates, laid out again with the gates placed by their registers, the
 workload at 16.55 mW against R11's 44.79 mW, and the rehearsal rebuilt on
 it. R13 is release 3.1: the P2 numbering mended (finding F18) and laid out
-again with the same flow. Its sign-off passed every check but the
-testbench's ring run, which expects release 3.0's status for one malformed
-symbol, its repeats on both netlists, and the coverage and mutant checks,
-which need every run to pass, so it is open and not signed off.
+again with the same flow; its sign-off stayed open on the testbench's ring
+run, which expected release 3.0's status for one malformed symbol. R14
+signs off R13's layout unchanged with that expectation corrected: both
+final DEFs equal to R13's, SIGNOFF PASS for the block and the rehearsal.

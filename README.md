@@ -9,27 +9,24 @@ interpolated estimates, four carriers per clock.
 
 ![Routed layout](runs/r13_routed.png)
 
-**Status: release 3.1, not signed off (SIGNOFF OPEN)** in run R13. Release
-3.1 mends the numbering of P2 symbols (design review F18) and is laid out
-again with release 3.0's flow, outline and pins. Every sign-off check of
-the block passes except the testbench's `ring` run, its repeats on the two
-netlists, and the coverage and mutant checks, which need every run to pass.
-The `ring` run expects `car_error` alone for a 1K P2 symbol with the
-extended bit while no decode result is held, where specification 6.5
-sets `p2_dropped` as well, as the design now does. These items stand in
-`tb/pending`, and `make check-ring-tail` runs the rest of that run with
-the one expected status changed ([Release 3.1](#release-31)). Releases 1.0
-to 3.0 still build from their own commits
-([Earlier releases](#earlier-releases)).
+**Status: release 3.1, signed off (SIGNOFF PASS)** in run R14, on the
+layout of run R13. Release 3.1 mends the numbering of P2 symbols (design
+review F18) and is laid out again with release 3.0's flow, outline and
+pins. Both sign-off configurations pass with nothing open: the block
+(`psync`) and the metal-only rehearsal (`psync-metal`), and the block
+under the release bars ([Release 3.1](#release-31)). One target of the
+specification is missed: the bench time. Releases 1.0 to 3.0 still build
+from their own commits ([Earlier releases](#earlier-releases)).
 
 ## Targets and results
 
 The table gives each target of the specification against its measured
-result in run R13, the layout of release 3.1. `runs/` has the records of
+result in run R14, the sign-off of release 3.1 on the layout of run R13
+(its final DEFs are equal to R13's, and so are its figures). `runs/` has the records of
 every run. Timing is at the slow corner (1.08 V, 125 C) with 5% derates,
 hold at every corner, all from the sign-off command's own extraction.
 
-| Target | Specification | Measured in R13 |
+| Target | Specification | Measured in R14 |
 |---|---|---|
 | Workload power | at most 31.3 mW, 30% below release 2.0's 44.79 mW (typical corner, func mode, the testbench's workload) | 16.53 mW by sign-off; 23.3 mW with the SRAMs counted by access (release 2.0: 48.3 mW so counted) |
 | `core_clk` setup, func | 103 MHz (9.708 ns), 0.3 ns uncertainty; release target at least +1.0 ns | +1.169 ns |
@@ -49,24 +46,23 @@ hold at every corner, all from the sign-off command's own extraction.
 | Pins and abstract | release 3.0's | same places and layers; antenna areas of 216 pins differ (`release/psync_lef_differences.tsv`) |
 | Signal layers | Metal1 to Metal5; TopMetal2 left free | as specified |
 | Static IR drop | at most 3% per rail | 0.171% |
-| DRC and LVS | clean | 0 markers, the kit's extra rules too (separate run); LVS clean |
-| Testbench | every run passes | 11 of 12 runs pass; the `ring` run fails at its extended-bit status (open, see above) |
-| Coverage and mutants | as release 2.0; mutants at least 85% and 70% | not run by sign-off while the `ring` run fails (open); on a scratch copy with that status changed: 99.7% of lines, 98.8% of branches, mutants 96.7% and 75% |
+| DRC and LVS | clean | 0 markers; LVS clean; the kit's extra rules clean on the same layout in a separate run of R13 |
+| Testbench | every run passes | 12 of 12 runs pass on the RTL, the synthesized and the final netlist |
+| Coverage and mutants | as release 2.0; mutants at least 85% and 70% | 99.7% of lines, 98.8% of branches; mutants 96.7% and 75% (29 of 30, 15 of 20) |
 | Cells | about 31,000 planned; 40,472 logic cells at 16 offset lanes, the lowest setting (specification, section 12) | 36,270 logic cells as sign-off counts them in the synthesis netlist; 51,428 placed cells; 2,141 spare cells in the layout (1,501 gates, 85 flops, 555 ties) |
-| Bench time | under 30 s for the twelve runs on an idle machine (release 2.0) | 23.6 s in the development sign-off, beside other runs; not comparable with release 3.0's 34.5 s, because the `ring` run now stops early and the workload under stalls moved to the extra bench (see below) |
+| Bench time | under 30 s for the twelve runs on an idle machine (release 2.0) | **missed**: 37.1 to 39.8 s in three timings on an idle machine, one run after another (release 3.0: 37.7 s on the same machine); verification notes, section 1 |
 
 ## Release 3.1
 
-Release 3.1 is the release 3.0 block with the P2 numbering mended (run
-record R13, design review F18). It is commit 407da71. A clean checkout of
-it was built with `make signoff`, which gave SIGNOFF OPEN for the block
-(`psync`, 28 checks passed) and for the metal-only rehearsal
-(`psync-metal`, 27), open only on the testbench items above, with every
-project check passing and both final DEFs equal to the development
-tree's. Judged with `signoff run signoff/psync.toml --release`, the same
-build gives SIGNOFF FAIL on the same items, since a release admits no open
-item: the block is handed off from this database as not signed off. The
-kit's extra DRC rules ran clean on the same GDS in a separate run.
+Release 3.1 is the release 3.0 block with the P2 numbering mended (design
+review F18), laid out in run R13 and signed off in run R14. It is commit
+6664c35. A clean checkout of it was built with `make signoff`, which gave
+`SIGNOFF PASS psync: 32 passed` and `SIGNOFF PASS psync-metal: 31 passed`,
+with every project check passing on both layouts and both final DEFs equal
+to run R13's. `signoff run signoff/psync.toml --release` on the same build
+gave `SIGNOFF PASS psync: 32 passed` under the release bars, with nothing
+open. The kit's extra DRC rules ran clean on the same layout
+in a separate run (run record R13, section 7).
 
 What changed against release 3.0:
 
@@ -79,11 +75,11 @@ What changed against release 3.0:
   is past N<sub>P2</sub> (specification 6.5). A chip that never sends these
   symbols sees no difference.
 - Testbench runs. The new generated case `p2_numbering` is one of the
-  twelve bench runs and fails on release 3.0. The workload under stalls
-  and `p2_numbering` under stalls run as an extra bench of the sign-off
-  configuration. The `ring` run and the checks that need it are open, as
-  above; `make check-ring-tail` stands in for the rest of that run in CI
-  and in `make signoff`.
+  twelve bench runs and fails on release 3.0. The `ring` run expects
+  `car_error` and `p2_dropped` (status 0005) for a 1K P2 symbol with the
+  extended bit while no decode result is held, and fails on release 3.0's
+  front end at that symbol. The workload under stalls and `p2_numbering`
+  under stalls run as an extra bench of the sign-off configuration.
 - Documents. Six port figures and rules that release 3.0 showed but the
   documents did not state, or stated wrongly, are now given: the sample
   pause of 54 cycles after a detection, the decode time at `p1_stb`, the
@@ -105,20 +101,13 @@ The chip team takes the following from `make handoff`, in `build/handoff/`:
 | LEF | `psync.lef` in `release/`: outline, pins, pin layers and obstructions equal to release 3.0's; only the antenna gate and diffusion areas of 216 pins differ, as listed in `release/psync_lef_differences.tsv` |
 | Spare list | `psync_spares.tsv`, new places, 79 groups; copy in `release/` |
 
-Open: the testbench's `ring` run expects the status of release 3.0 for a
-1K P2 symbol with the extended bit, so it fails at that symbol on 3.1, on
-the RTL and on both netlists, and sign-off's coverage and mutant checks,
-which need every run to pass, do not run. These items stand in
-`tb/pending`, and the block is not signed off until the testbench's
-expectation follows specification 6.5.
-The rest of the ring run passes in `make check-ring-tail`, and the
-coverage and mutant checks pass on a scratch copy with that status
-changed (verification notes, sections 1 and 3). The items of release 3.0
-below stand as well: sign-off's SRAM power count is low by the
+Open: the twelve bench runs take 37 to 40 s on an idle machine, against a
+target of under 30 s (release 3.0: 37.7 s on the same machine). The
+release 3.0 items stand as well: sign-off's SRAM power count is low by the
 independence of its pin states, unit-level clock gates worth about 1.5 mW
 are left for the derivative, and what this block's sign-off does not check
 is listed for the chip in the integration notes, section 8. Run record
-R13, section 8, lists the rest.
+R14, section 5, lists the rest.
 
 ## Earlier releases
 
@@ -324,7 +313,7 @@ The test command is `.ci/run`, which runs `make ci`. The main targets are:
 
 | Target | What it does |
 |---|---|
-| `make ci` | the model's tests; the request rate and P1 pattern benches and the ring run's stand-in with their self-tests; sign-off of the RTL, testbench, coverage and mutants; the flow through placement with its constraint, macro, supply, floorplan and per-mode timing checks; equivalence of the placed netlist; `signoff run --early` on the placed DEF |
+| `make ci` | the model's tests; the request rate and P1 pattern benches with their self-tests; sign-off of the RTL, testbench, coverage and mutants; the flow through placement with its constraint, macro, supply, floorplan and per-mode timing checks; equivalence of the placed netlist; `signoff run --early` on the placed DEF |
 | `make place` | synthesis, floorplan, spare cells, reset trees and placement (`build/flow/def/3_place.def`) |
 | `make final` | clock tree, routing, the repair stage on the detailed routes (`make eco`), fill and GDS (`build/flow/gds/psync.gds`); every mode is timed after placement, the clock tree and routing |
 | `make handoff` | hand-off views of the final layout in `build/handoff/` |
@@ -334,7 +323,7 @@ The test command is `.ci/run`, which runs `make ci`. The main targets are:
 | `make rebuild-v1.0`, `rebuild-v1.1`, `rebuild-v1.2`, `rebuild-v2.0`, `rebuild-v3.0` | an earlier release from its own commit, in `build/releases/` |
 | `make power-analysis` | after a sign-off run: register groups with their load share and holding power, every clock gate with its enable and duty, the SRAMs' power by access count, and the clock tree by level, gate and unit |
 | `make timing`, `make record-paths` | setup and hold of every stage at both corners; the worst setup, hold, recovery and removal paths of a sign-off run |
-| `make check-floorplan`, `check-flow`, `check-scan`, `check-xprop`, `check-clock`, `check-views`, `check-reset-tree`, `check-spares`, `check-request-rate`, `check-p1-patterns`, `check-ring-tail` | the project's own checks, each with a `-selftest` target that shows it failing on a bad input |
+| `make check-floorplan`, `check-flow`, `check-scan`, `check-xprop`, `check-clock`, `check-views`, `check-reset-tree`, `check-spares`, `check-request-rate`, `check-p1-patterns` | the project's own checks, each with a `-selftest` target that shows it failing on a bad input |
 
 `build/` holds every result and is never committed.
 
@@ -356,10 +345,9 @@ NumPy for the model.
 | `constraints/` | SDC for the modes func, shift and capture |
 | `flow/` | flow settings and hooks: floorplan, pins, power grid, scan, clock tree, routing |
 | `scripts/` | the project's own checks and layout helpers |
-| `signoff/` | sign-off configuration and locked limits; open items of the testbench in `tb/pending` |
+| `signoff/` | sign-off configuration and locked limits |
 | `release/` | the hand-off LEF, Liberty models and spare list, rebuilt and compared in every sign-off run |
 | `tests/faults/` | the faults that every sign-off run plants |
-| `tests/ring_tail/` | the one expected status that `make check-ring-tail` changes in its copy of the testbench |
 | `eco/` | the metal-only ECO stage and its rehearsal |
 | `runs/` | run table, run records, pictures and report excerpts |
 | `tools/` | everything that names the team's tools |
