@@ -114,7 +114,13 @@ of this record, which shared the machine, gave 54.2 s (block) and 48.6 s
 4. Continuous integration
 =========================
 
-CI_RESULT
+Continuous integration (``.ci/run`` with an empty home folder) passed on a
+clean clone of 7c44afe, the documents' commit after the release, in 10
+minutes 8 seconds: the model's tests, the request rate and P1 pattern
+benches with their self-tests, sign-off's lock, design, bench, coverage
+and mutant checks (all five PASS, ``SIGNOFF PARTIAL`` for the checks left
+out), the flow through placement with its checks, equivalence of the
+placed netlist (equivalent) and the early sign-off checks.
 
 5. Open and not checked
 =======================
